@@ -1,0 +1,281 @@
+Ceibo-IQC interface
+===================
+
+This is what the neighbours and software see of ``ceibo_iqc``: its ports, the
+register ring, the registers and the order of events where requests meet. The
+function behind it is in the specification (doc/specification.rst).
+
+Ports
+-----
+
+==============  ===  =====  =========  ========================================
+port            dir  width  clock      function
+==============  ===  =====  =========  ========================================
+core_clk        in   1                 1.125 GHz core clock, north edge middle
+core_rst_n      in   1      async      core reset, active low
+pt_in_valid     in   1      core_clk   pass-through valid, north edge
+pt_in_data      in   512    core_clk   pass-through element samples
+pt_out_valid    out  1      core_clk   pass-through valid, south edge
+pt_out_data     out  512    core_clk   pass-through data, bit i below input i
+tap_valid       out  1      core_clk   tap word valid, south edge
+tap_ready       in   1      core_clk   tap word accepted
+tap_addr        out  8      core_clk   {band, element}
+tap_data        out  128    core_clk   tap word, bits 127:120 zero
+lb_clk          in   1                 500 MHz clock forwarded with the data
+lb_rst_n        in   1      async      loopback reset, active low
+lb_valid        in   1      lb_clk     beat valid
+lb_data         in   48     lb_clk     two samples, earlier in bits 23:0
+ring_clk        in   1                 100 MHz register ring clock
+ring_rst_n      in   1      async      ring reset, active low
+ring_in_valid   in   1      ring_clk   ring beat valid
+ring_in_data    in   16     ring_clk   ring beat
+ring_out_valid  out  1      ring_clk   ring beat valid to the next node
+ring_out_data   out  16     ring_clk   ring beat to the next node
+scan_clk        in   1                 100 MHz scan shift clock
+scan_mode       in   1      static     1 selects scan_clk at every clock root
+scan_en         in   1      static     1 shifts, and opens every clock gate
+scan_in         in   16     scan_clk   chain inputs
+scan_out        out  16     scan_clk   chain outputs
+==============  ===  =====  =========  ========================================
+
+In functional operation scan_mode and scan_en are 0 and scan_in is ignored.
+The scan chains are stitched in the layout, so in the RTL scan_out is 0.
+
+Timing at the ports
+~~~~~~~~~~~~~~~~~~~
+
+Budgets on core_clk count from the mean clock arrival at the block's
+registers. Inputs are driven by a BUFx2_ASAP7_75t_L and outputs see 4 fF.
+
+===============================  ==============  ===================================
+ports                            clock           budget outside the block
+===============================  ==============  ===================================
+pt_in_valid, pt_in_data          core_clk        400 ps input delay
+pt_out_valid, pt_out_data        core_clk        400 ps output delay
+tap_valid, tap_addr, tap_data    core_clk        355 ps output delay
+tap_ready                        core_clk        534 ps input delay
+lb_valid, lb_data, lb_rst_n      lb_clk at pin   0.2 to 1.0 ns after the rising edge
+ring_in_*, ring_out_*            ring_clk        5 ns input and output delay
+scan_in, scan_out (shift)        scan_clk        5 ns input and output delay
+core_rst_n, ring_rst_n           none            asynchronous
+===============================  ==============  ===================================
+
+Pass-through
+------------
+
+pt_out_data equals pt_in_data two core_clk cycles earlier, in every cycle.
+pt_out_valid equals pt_in_valid two cycles earlier, except around a core
+reset: it is 0 from the sixth rising edge after core_rst_n falls until the
+second edge after core_rst_n rises, and again equals the delayed input from
+the eighth edge after core_rst_n rises. Between these points it is either 0
+or the delayed input.
+
+Loopback
+--------
+
+A beat is taken at each rising lb_clk edge where lb_valid is 1. The beat
+holds two samples, the earlier one in lb_data[23:0], each as {Q[11:0],
+I[11:0]}. Beats are written into the FIFO only while the block is armed
+(STATUS.armed reads 1), and the neighbour must hold lb_valid at 0 until then.
+The first beat written after arming carries samples 0 and 1 of chip 0 of the
+frame. Gaps in lb_valid are allowed anywhere. A loopback reset flushes the
+FIFO, aborts a frame that is armed or running (STATUS.abort) and clears RUN
+and CONTINUOUS, so a new frame needs a new RUN.
+
+Tap port
+--------
+
+A word is transferred at each rising core_clk edge where tap_valid and
+tap_ready are both 1. tap_valid does not wait for tap_ready: the port
+register loads the next word whenever tap_ready is 1 or tap_valid is 0. While
+tap_valid is 1 and tap_ready is 0, tap_valid, tap_addr and tap_data hold
+their values. Every word is sent exactly once, in this order:
+
+=====================  ======================================================
+stream                 words
+=====================  ======================================================
+after a core reset     addresses 0 to 255, all neutral (zero)
+after a solve          {band, 0} to {band, 63} of the solve set's band
+after a ring write     the written address, once
+=====================  ======================================================
+
+tap_valid is 0 during a core reset.
+
+Register ring
+-------------
+
+The ring carries packets of two beats on consecutive ring_clk cycles with
+ring_in_valid at 1. The master keeps at most one packet in flight and waits
+for it to return before it sends the next.
+
+======  =======  =============================================================
+beat    bits     field
+======  =======  =============================================================
+0       15       write (1) or read (0)
+0       14:13    status: 00 from the master, set by the node that answers
+0       12:10    node, 1 for this block
+0       9:0      register address
+1       15:0     write data; in the answer, the read data or the written data
+======  =======  =============================================================
+
+A packet for another node, or one whose status is not 00, leaves on
+ring_out two ring_clk cycles after it arrived, unchanged. A packet for this
+node with status 00 is taken, the access is made in the core domain through a
+four-phase handshake, and the packet then leaves with its status set:
+
+======  =========  ===========================================================
+status  name       meaning
+======  =========  ===========================================================
+01      done       the access was made; a read returns the register's value
+10      busy       a tap table command was refused, nothing changed
+11      not ready  the core domain is in reset, nothing changed
+======  =========  ===========================================================
+
+An access takes about ten ring_clk cycles. A packet that arrives while an
+access is in progress is dropped. A header without its data beat is dropped.
+During ring_rst_n no packet is taken or forwarded and ring_out_valid is 0.
+
+Registers
+---------
+
+Registers are 16 bits wide. Unused bits read 0. Addresses not listed read 0
+and ignore writes (status done). Reset values hold after a core reset. A ring
+reset leaves every register as it is.
+
+Control and settings
+~~~~~~~~~~~~~~~~~~~~
+
+=======  ===========  ====  =======  ============================================
+address  name         bits  reset    function
+=======  ===========  ====  =======  ============================================
+0x000    CTRL         0     0        RUN: start frames; cleared by hardware at the
+                                     end of a single frame and by a loopback reset
+0x000    CTRL         1     0        CONTINUOUS: frames back to back while RUN is 1
+0x000    CTRL         2     0        COMMIT: write 1 to request a frame set load;
+                                     reads 1 until the load; writing 0 does nothing
+0x001    BAND         1:0   0        LO band being calibrated
+0x002    TONE0        6:0   8        m_0, cycles per chip of tone 0
+0x003    TONE1        6:0   24       m_1
+0x004    TONE2        6:0   40       m_2
+0x005    TONE3        6:0   56       m_3
+0x006    BIN_SHIFT    4:0   16       bin reduction shift
+0x007    STEP         3:0   8        IMG_STEP
+0x007    STEP         7:4   8        LEAK_STEP
+0x008    THRESHOLD    12:0  0        tone 0 direct-bin threshold
+0x010    MAP          11:0  0        W[t][k].I at 0x010 + 8t + 2k, .Q at +1
+ ..0x027                             (t = 0..2, k = 0..3)
+0x028    GAIN_I       11:0  0        G.I
+0x029    GAIN_Q       11:0  0        G.Q
+0x02A    OFFSET_I_LO  15:0  0        OFFSET.I bits 15:0
+0x02B    OFFSET_I_HI  15:0  0        OFFSET.I bits 31:16
+0x02C    OFFSET_Q_LO  15:0  0        OFFSET.Q bits 15:0
+0x02D    OFFSET_Q_HI  15:0  0        OFFSET.Q bits 31:16
+=======  ===========  ====  =======  ============================================
+
+All signed settings are two's complement. Settings registers read back their
+live value.
+
+Status
+~~~~~~
+
+=======  =============  ====  ===============================================
+address  name           bits  function
+=======  =============  ====  ===============================================
+0x040    STATUS         0     armed: the FIFO write side is open (from lb_clk)
+0x040    STATUS         1     running: a frame is taking samples
+0x040    STATUS         2     solving
+0x040    STATUS         3     streaming: a tap stream is in progress
+0x040    STATUS         4     clearing: the reset clear or its stream
+0x040    STATUS         5     skip: a solve was skipped (sticky)
+0x040    STATUS         6     abort: a frame was aborted (sticky)
+0x040    STATUS         7     overflow: a beat met a full FIFO (sticky)
+0x040    STATUS         8     commit pending (CTRL.COMMIT)
+0x040    STATUS         9     tap busy: a tap command now would be refused
+0x041    STATUS_CLEAR   7:5   write 1 to clear the sticky bit, reads 0
+0x042    SKIP_COUNT     15:0  skipped solves, saturating at 0xFFFF
+0x043    FRAME_COUNT    15:0  frames completed (solved or skipped), wrapping
+0x044    NOT_STEPPED0   15:0  elements 15..0 not stepped in the last solve
+0x045    NOT_STEPPED1   15:0  elements 31..16
+0x046    NOT_STEPPED2   15:0  elements 47..32
+0x047    NOT_STEPPED3   15:0  elements 63..48
+=======  =============  ====  ===============================================
+
+Status, counters and NOT_STEPPED are cleared by a core reset only. They are
+kept by the units that produce them, so an event is recorded with no register
+access in progress.
+
+Tap table access
+~~~~~~~~~~~~~~~~
+
+=======  ===========  ====  ==================================================
+address  name         bits  function
+=======  ===========  ====  ==================================================
+0x050    TAP_ADDR     7:0   word address {band, element}
+0x051    TAP_DATA0    15:0  word bits 15:0
+ ..                         TAP_DATAi holds bits 16i+15:16i
+0x058    TAP_DATA7    15:0  word bits 127:112 (bits 127:120 read 0)
+0x059    TAP_CMD      1:0   write 1: read the word into TAP_DATA; write 2:
+                            write TAP_DATA to the word and stream it
+=======  ===========  ====  ==================================================
+
+A TAP_CMD write while STATUS.tap_busy is 1 is answered busy and changes
+nothing. STATUS.tap_busy is 1 while RUN is 1, while a frame is armed or
+running, during a solve, a stream or the reset clear.
+
+Where requests meet
+-------------------
+
+==========================================  =================================
+case                                        outcome
+==========================================  =================================
+settings written during a frame             live registers change at once;
+                                            the frame set changes only at the
+                                            next load with COMMIT set
+settings written between a frame's end      the solve and stream use the
+and its stream                              solve set, loaded at the frame's
+                                            last sample
+COMMIT set during a frame (continuous)      the next frame uses the new set
+RUN set while the tap table is busy         the block arms once it is idle
+TAP_CMD during a frame, solve or stream     refused, status busy
+two streams due at once                     cannot happen: a solve with a
+                                            stream in progress at chip 1 is
+                                            skipped, and ring writes need an
+                                            idle table
+stream still in progress at the end of      that frame's solve is skipped,
+chip 1 of the next frame                    STATUS.skip, SKIP_COUNT + 1
+chip 0 pass reaching an element that the    the pass waits for the solve
+solve has not read yet
+tap_ready low across a solve                the stream holds; the word stays
+                                            on the port until accepted
+ring packet during an access                dropped
+ring access during core reset               answered not ready
+lb_rst_n during a frame                     frame aborted, RUN cleared, the
+                                            previous update's solve and
+                                            stream go on
+core_rst_n during a stream                  stream dropped, tap_valid 0; the
+                                            table is cleared and streamed
+                                            after the reset
+==========================================  =================================
+
+Resets
+------
+
+Each reset is asynchronous at its pin and must be held low for at least
+100 ns. Inside, every reset is released through a synchronizer, so a port
+starts to accept transfers a few edges of its own clock after the pin rises:
+
+=============  ==============================================================
+after          first transfer that is accepted
+=============  ==============================================================
+ring_rst_n     a packet whose header arrives on the fourth ring_clk edge
+               after ring_rst_n rises (earlier ones are ignored)
+core_rst_n     a ring packet whose header arrives on the fourth ring_clk edge
+               after core_rst_n rises is answered done (earlier ones are
+               answered not ready); pass-through as given above; the tap port
+               starts the clear stream
+lb_rst_n       RUN is 0 after the reset, so beats are dropped until the next
+               RUN arms the block
+=============  ==============================================================
+
+A register written by the first accepted packet after a reset takes the
+written value, and a read returns it.
