@@ -1,0 +1,223 @@
+# Build, check and sign off the ceibo_iqc block.
+# Tool commands come from tools/tools.mk. Every stage is redone when the content
+# of its inputs changes, and build/ may be a link or a plain folder.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+TOP := ceibo_iqc
+BUILD := build
+STAMPS := $(BUILD)/stamps
+PYTHON ?= python3
+THREADS ?= 4
+
+include tools/tools.mk
+
+# Sources
+RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RTL_PARAMETERS ?=
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+FLOW_SDC := constraints/$(TOP).flow.sdc
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+# Kit views
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
+MACROS := fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128
+MACRO_LIBS := $(foreach macro,$(MACROS),$(KIT_LIB)/$(macro).lib)
+MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+slow_libs = $(KIT_LIB)/asap7sc7p5t_AO_$(1)VT_SS_nldm_211120.lib.gz $(KIT_LIB)/asap7sc7p5t_INVBUF_$(1)VT_SS_nldm_220122.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_OA_$(1)VT_SS_nldm_211120.lib.gz $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(1)VT_SS_nldm_211120.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_SEQ_$(1)VT_SS_nldm_220123.lib
+
+# Synthesis maps to LVT and RVT. SLVT is left to the flow's repair.
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_CELL_LIBS := $(call slow_libs,L) $(call slow_libs,R)
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFF*_ASAP7_75t_R DHL*_ASAP7_75t_R DLL*_ASAP7_75t_R
+CHECK_LIBS := $(call slow_libs,L) $(call slow_libs,R) $(call slow_libs,SL) $(MACRO_LIBS)
+
+# Layout, through the stock flow and flow/config.mk
+FLOW_WORK := $(BUILD)/flow
+FLOW_RESULTS := $(abspath $(FLOW_WORK))/results/asap7/$(TOP)/base
+FLOW_LOGS := $(abspath $(FLOW_WORK))/logs/asap7/$(TOP)/base
+FLOW_INPUTS := $(sort $(shell find flow -type f)) $(CONSTRAINTS) tools/tools.mk
+PLACE_STAGE ?= 3_5_place_dp
+FLOORPLAN_ODB := $(FLOW_RESULTS)/2_floorplan.odb
+PLACED_ODB := $(FLOW_RESULTS)/$(PLACE_STAGE).odb
+PLACED_DEF := $(FLOW_RESULTS)/$(PLACE_STAGE).def
+PLACED_NETLIST := $(FLOW_RESULTS)/$(PLACE_STAGE).v
+FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
+FINAL_DEF := $(FLOW_RESULTS)/6_final.def
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_HOME=$(FLOW_HOME) \
+	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) $(FLOW_TOOL_VARS)
+# Keep the copied netlist, or the flow would take it as out of date at every call.
+ORFS_KEEP_SYNTH = -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+# Equivalence
+EQ_DIR := $(BUILD)/eq
+REFERENCE := $(EQ_DIR)/reference.v
+INSERTED_OUTPUTS := scan_out
+EQ_LIBS := $(CHECK_LIBS)
+
+# $(call content_stamp,FILES,WORDS): the stamp is rewritten only when the files' content or the words change
+define content_stamp
+@mkdir -p $(@D); new=$@.$$$$$$$$; { sha256sum /dev/null $(1); echo '$(2)'; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
+endef
+
+.PHONY: all check-tools synth synth-units floorplan place equivalence equivalence-synth early signoff-ci check-placement test-check-placement \
+	check-floorplan test-check-floorplan ci signoff clean FORCE
+all: place
+
+# Synthesis
+
+$(STAMPS)/synth.sha: FORCE
+	$(call content_stamp,design.json $(RTL) $(CONSTRAINTS) $(SYNTH_TOOL_INPUTS),$(SYNTH_CELL_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE) $(RTL_PARAMETERS) $(SYNTH_EFFORT))
+
+SYNTH_ENV = SYNTH_TOP=$(TOP) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_RTL="$(RTL)" SYNTH_PARAMETERS="$(subst =, ,$(RTL_PARAMETERS))" \
+	SYNTH_CELL_LIBS="$(SYNTH_CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEFS="$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef" \
+	SYNTH_MACRO_LEFS="$(MACRO_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_SDC=$(FLOW_SDC) SYNTH_SDC_DIR=/opt/signoff
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+	rm -rf $(SYNTH_DIR)/stages
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_ENV) SYNTH_OUT=$(SYNTH_DIR) $(call synthesize,$(SYNTH_DIR))
+	grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
+
+# A second build with the units kept apart gives the cell count of each unit.
+UNITS := iqc_ingress iqc_regen iqc_correlator iqc_despread iqc_solve_lane iqc_solve_control iqc_tap_table \
+	iqc_sequencer iqc_regs iqc_ring_node iqc_passthru
+$(SYNTH_DIR)/cells_by_unit.txt: $(STAMPS)/synth.sha
+	mkdir -p $(SYNTH_DIR)/units
+	$(SYNTH_ENV) SYNTH_OUT=$(SYNTH_DIR)/units SYNTH_KEEP_UNITS="$(UNITS)" $(call synthesize,$(SYNTH_DIR)/units)
+	$(PYTHON) scripts/cells_by_unit.py $(SYNTH_DIR)/units/$(TOP).v --top $(TOP) > $@
+
+synth-units: $(SYNTH_DIR)/cells_by_unit.txt
+	cat $<
+
+synth: $(SYNTH_NETLIST)
+
+# Floorplan and placement
+
+$(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) FORCE
+	$(call content_stamp,$(SYNTH_NETLIST) $(FLOW_INPUTS),$(FLOW_HOME))
+
+$(FLOORPLAN_ODB): $(STAMPS)/floorplan.sha
+	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) $(abspath $(FLOW_WORK))/reports/asap7/$(TOP)/base
+	$(ORFS) synth
+	$(ORFS) $(ORFS_KEEP_SYNTH) floorplan
+
+floorplan: $(FLOORPLAN_ODB)
+
+$(STAMPS)/place.sha: $(FLOORPLAN_ODB) FORCE
+	$(call content_stamp,$(FLOORPLAN_ODB) $(FLOW_INPUTS),$(PLACE_STAGE))
+
+$(PLACED_ODB): $(STAMPS)/place.sha
+	rm -f $(FLOW_RESULTS)/3_* $(FLOW_RESULTS)/[4-6]_*
+	$(ORFS) $(ORFS_KEEP_SYNTH) $@
+
+$(PLACED_DEF) $(PLACED_NETLIST) &: $(PLACED_ODB)
+	EXPORT_ODB=$< EXPORT_DEF=$(PLACED_DEF) EXPORT_VERILOG=$(PLACED_NETLIST) \
+	$(call pnr_script,scripts/export_layout.tcl,$(FLOW_LOGS)/export_$(PLACE_STAGE).log)
+
+place: $(PLACED_DEF) $(PLACED_NETLIST)
+
+# Checks on the placed design
+
+check-placement: $(PLACED_ODB)
+	CHECK_ODB=$< CHECK_SDC=$(FLOW_SDC) CHECK_LIBERTY="$(CHECK_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(call pnr_script,scripts/check_placement.tcl,$(BUILD)/check_placement.log)
+	tail -1 $(BUILD)/check_placement.log
+
+# Each case must make the check fail with its own message.
+PLACEMENT_CASES := unmatched_constraint unconstrained_endpoint overlapping_macro open_supply
+test-check-placement: $(PLACED_ODB)
+	@for case in $(PLACEMENT_CASES); do \
+	    sdc=$(FLOW_SDC); damage=; \
+	    if [ -f tests/cases/placement/$$case.sdc ]; then sdc=tests/cases/placement/$$case.sdc; fi; \
+	    if [ -f tests/cases/placement/$$case.tcl ]; then damage=tests/cases/placement/$$case.tcl; fi; \
+	    expected=$$(sed -n 's/^# expect: //p' tests/cases/placement/$$case.*); \
+	    [ -n "$$expected" ] || { echo "$$case: no '# expect:' line"; exit 1; }; \
+	    log=$(BUILD)/check_placement.$$case.log; \
+	    if CHECK_ODB=$< CHECK_SDC=$$sdc CHECK_DAMAGE=$$damage CHECK_LIBERTY="$(CHECK_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	        $(PNR_EXE) -exit -no_splash scripts/check_placement.tcl > $$log 2>&1; then \
+	        echo "$$case: the check passed a bad input"; exit 1; \
+	    fi; \
+	    grep -q "^FAIL $$expected" $$log || { echo "$$case: no 'FAIL $$expected' in $$log"; exit 1; }; \
+	    echo "$$case: failed as expected"; \
+	done
+
+# The layout's own check of the floorplan and scan targets, and its bad cases
+FLOORPLAN_CHECK_ENV = OPENROAD_EXE=$(OPENROAD) FLOW_HOME=$(FLOW_HOME) DEF=$(PLACED_DEF) CHAINS=$(FLOW_RESULTS)/chains.txt
+OPENROAD ?= openroad
+
+check-floorplan: $(PLACED_DEF)
+	$(FLOORPLAN_CHECK_ENV) FLOW_CONFIG=flow/config.mk $(OPENROAD) -exit scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1 \
+	    || { grep '^FAIL' $(BUILD)/check_floorplan.log; tail -5 $(BUILD)/check_floorplan.log; exit 1; }
+	tail -1 $(BUILD)/check_floorplan.log
+
+test-check-floorplan: $(PLACED_DEF)
+	$(FLOORPLAN_CHECK_ENV) CASES_OUT=$(abspath $(BUILD))/check_floorplan_cases scripts/check_floorplan_cases.sh
+
+# Equivalence of the last netlist of the flow with the RTL
+
+$(REFERENCE): $(STAMPS)/synth.sha
+	mkdir -p $(EQ_DIR)
+	$(call reference,$@,$(CHECK_LIBS)) > $(EQ_DIR)/reference.log 2>&1 || { tail -20 $(EQ_DIR)/reference.log; exit 1; }
+
+equivalence: $(PLACED_NETLIST) $(REFERENCE) $(SYNTH_NETLIST)
+	INSERTED_OUTPUTS="$(INSERTED_OUTPUTS)" THREADS=$(THREADS) WALL_S=$(EQUIVALENCE_WALL_S) \
+	$(EQUIVALENCE) $(EQ_DIR)/placed $(PLACED_NETLIST) $(REFERENCE) $(SYNTH_DIR)/stages $(EQ_LIBS)
+
+equivalence-synth: $(SYNTH_NETLIST) $(REFERENCE)
+	INSERTED_OUTPUTS="$(INSERTED_OUTPUTS)" THREADS=$(THREADS) WALL_S=$(EQUIVALENCE_WALL_S) \
+	$(EQUIVALENCE) $(EQ_DIR)/synth $(SYNTH_NETLIST) $(REFERENCE) $(SYNTH_DIR)/stages $(EQ_LIBS)
+
+# Sign-off
+
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-ci -j $(THREADS)
+
+early: $(PLACED_DEF) $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early -j $(THREADS)
+
+$(FINAL_ODB): $(PLACED_ODB)
+	$(ORFS) $(ORFS_KEEP_SYNTH) finish
+
+$(FINAL_DEF): $(FINAL_ODB)
+	EXPORT_ODB=$< EXPORT_DEF=$@ \
+	$(call pnr_script,scripts/export_layout.tcl,$(FLOW_LOGS)/export_6_final.log)
+
+signoff: $(FINAL_DEF) $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) -j 8
+
+# The machine's tools, which no package provides
+check-tools:
+	@for command in $(TOOL_COMMANDS) openroad yosys signoff; do \
+	    command -v $$command > /dev/null || { echo "missing on PATH: $$command"; exit 1; }; \
+	done
+	@test -d $(PLATFORM_DIR) || { echo "missing: $(PLATFORM_DIR)"; exit 1; }
+	@echo "tools found"
+
+# What CI runs. Every step runs, and the target fails if any failed.
+CI_STEPS := check-tools signoff-ci synth place check-placement test-check-placement equivalence early check-floorplan test-check-floorplan
+ci:
+	failed=; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CI failed:$$failed"; exit 1; fi; \
+	echo "CI passed"
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(EQ_DIR) $(STAMPS) $(BUILD)/signoff-* $(BUILD)/check_placement*.log
