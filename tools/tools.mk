@@ -30,3 +30,8 @@ EQUIVALENCE_WALL_S ?= 1200
 
 # Simulation
 SIM_EXE := poppy
+
+# Simulation runs of the scan shift and reset tests
+# SIM_RUN FILES.f TOP LOG [PLUSARGS] compiles and runs one testbench, and
+# exits 0 only when the run passed.
+SIM_RUN := env SIM_EXE=$(SIM_EXE) tools/sim/run.sh
