@@ -45,7 +45,7 @@ CHECK_LIBS := $(call slow_libs,L) $(call slow_libs,R) $(call slow_libs,SL) $(MAC
 FLOW_WORK := $(BUILD)/flow
 FLOW_RESULTS := $(abspath $(FLOW_WORK))/results/asap7/$(TOP)/base
 FLOW_LOGS := $(abspath $(FLOW_WORK))/logs/asap7/$(TOP)/base
-FLOW_INPUTS := $(sort $(shell find flow -type f)) $(CONSTRAINTS) tools/tools.mk
+FLOW_INPUTS := $(sort $(filter-out flow/eco.tcl,$(shell find flow -type f))) $(CONSTRAINTS) tools/tools.mk
 PLACE_STAGE ?= 3_5_place_dp
 FLOORPLAN_ODB := $(FLOW_RESULTS)/2_floorplan.odb
 PLACED_ODB := $(FLOW_RESULTS)/$(PLACE_STAGE).odb
@@ -72,7 +72,8 @@ define content_stamp
 endef
 
 .PHONY: all check-tools synth synth-units floorplan place equivalence equivalence-synth early signoff-ci check-placement test-check-placement \
-	check-floorplan test-check-floorplan ci signoff clean FORCE
+	check-floorplan test-check-floorplan ci signoff clean FORCE cts route eco finish own-checks test-own-checks \
+	check-clock-targets check-gating check-vt check-floorplan-final
 all: place
 
 # Synthesis
@@ -185,20 +186,143 @@ equivalence-synth: $(SYNTH_NETLIST) $(REFERENCE)
 # Sign-off
 
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-ci -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff-ci -j $(THREADS)
 
 early: $(PLACED_DEF) $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early -j $(THREADS)
 
-$(FINAL_ODB): $(PLACED_ODB)
+# Clock tree, routing and ECO
+
+CTS_ODB := $(FLOW_RESULTS)/4_cts.odb
+ROUTED_ODB := $(FLOW_RESULTS)/5_route.odb
+ECO_SCRIPT := flow/eco.tcl
+ECO_ODB := $(FLOW_RESULTS)/6_1_fill.odb
+FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
+FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
+FINAL_SPEF := $(FLOW_RESULTS)/6_final.spef
+
+$(CTS_ODB): $(PLACED_ODB)
+	$(ORFS) $(ORFS_KEEP_SYNTH) cts
+
+cts: $(CTS_ODB)
+
+$(ROUTED_ODB): $(CTS_ODB)
+	$(ORFS) $(ORFS_KEEP_SYNTH) route
+
+route: $(ROUTED_ODB)
+
+# Margins of the ECO's repairs and the pass-through clock floor (ps)
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 5
+ECO_PASSTHRU_LATE_FLOOR ?= 300
+ECO_OPTIONS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_PASSTHRU_LATE_FLOOR=$(ECO_PASSTHRU_LATE_FLOOR)
+
+$(STAMPS)/eco.sha: $(ROUTED_ODB) FORCE
+	$(call content_stamp,$(ECO_SCRIPT) $(CONSTRAINTS),$(ECO_OPTIONS))
+
+# The ECO edits the routed database of the frozen flow and writes the one that
+# finishing would otherwise copy unchanged (no metal fill is used).
+$(ECO_ODB): $(ROUTED_ODB) $(STAMPS)/eco.sha
+	rm -f $@ $(FLOW_RESULTS)/6_*
+	$(ECO_OPTIONS) $(ORFS) $(ORFS_KEEP_SYNTH) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=5_4_eco > /dev/null \
+	    || { tail -20 $(FLOW_LOGS)/5_4_eco.log; exit 1; }
+	grep -q '^eco: wrote ' $(FLOW_LOGS)/5_4_eco.log || { tail -20 $(FLOW_LOGS)/5_4_eco.log; exit 1; }
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc
+
+eco: $(ECO_ODB)
+
+# Finishing writes the database, DEF, netlist and SPEF, and merges the GDS.
+$(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_GDS) &: $(ECO_ODB)
 	$(ORFS) $(ORFS_KEEP_SYNTH) finish
 
-$(FINAL_DEF): $(FINAL_ODB)
-	EXPORT_ODB=$< EXPORT_DEF=$@ \
-	$(call pnr_script,scripts/export_layout.tcl,$(FLOW_LOGS)/export_6_final.log)
+finish: $(FINAL_DEF) $(FINAL_GDS)
 
-signoff: $(FINAL_DEF) $(SYNTH_NETLIST)
-	signoff run $(SIGNOFF_CONFIG) -j 8
+# Own checks of the final layout
+
+CHECK_DIR := $(BUILD)/checks
+CLOCK_CHECK_ENV = FLOW_HOME=$(FLOW_HOME) ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF)
+
+check-clock-targets: $(FINAL_ODB) $(FINAL_SPEF)
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	for corner in ss ff; do \
+	    log=$(CHECK_DIR)/check_clock_targets.$$corner.log; \
+	    $(CLOCK_CHECK_ENV) CORNER=$$corner REPORT=$(CHECK_DIR)/clock_report.$$corner.txt \
+	        $(PNR_EXE) -exit -no_splash scripts/check_clock_targets.tcl > $$log 2>&1 || status=1; \
+	    cat $(CHECK_DIR)/clock_report.$$corner.txt 2>/dev/null; echo; \
+	    grep -E '^(pass|FAIL)' $$log || tail -5 $$log; echo; \
+	done; \
+	exit $$status
+
+check-gating: $(FINAL_ODB)
+	@mkdir -p $(CHECK_DIR)
+	ODB=$(FINAL_ODB) $(call pnr_script,scripts/check_gating.tcl,$(CHECK_DIR)/check_gating.log)
+	tail -1 $(CHECK_DIR)/check_gating.log
+
+check-vt: $(FINAL_ODB)
+	@mkdir -p $(CHECK_DIR)
+	ODB=$(FINAL_ODB) $(call pnr_script,scripts/check_vt.tcl,$(CHECK_DIR)/check_vt.log)
+	tail -1 $(CHECK_DIR)/check_vt.log
+
+check-floorplan-final: $(FINAL_DEF)
+	@mkdir -p $(CHECK_DIR)
+	$(FLOORPLAN_CHECK_ENV) DEF=$(FINAL_DEF) FLOW_CONFIG=flow/config.mk \
+	    $(OPENROAD) -exit scripts/check_floorplan.tcl > $(CHECK_DIR)/check_floorplan.log 2>&1 \
+	    || { grep '^FAIL' $(CHECK_DIR)/check_floorplan.log; tail -5 $(CHECK_DIR)/check_floorplan.log; exit 1; }
+	tail -1 $(CHECK_DIR)/check_floorplan.log
+
+OWN_CHECKS := check-clock-targets check-gating check-vt check-floorplan-final
+own-checks:
+	failed=; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+# Each case damages the final layout in the check's own session, and the check
+# must fail with the message that the case names.
+test-own-checks: $(FINAL_ODB) $(FINAL_SPEF)
+	@mkdir -p $(CHECK_DIR)/cases
+	@for case in tests/cases/layout_checks/*.tcl; do \
+	    name=$$(basename $$case .tcl); \
+	    script=$$(sed -n 's/^# check: //p' $$case); \
+	    expected=$$(sed -n 's/^# expect: //p' $$case); \
+	    corner=$$(sed -n 's/^# corner: //p' $$case); \
+	    [ -n "$$script" ] && [ -n "$$expected" ] || { echo "$$name: no '# check:' or '# expect:' line"; exit 1; }; \
+	    log=$(CHECK_DIR)/cases/$$name.log; \
+	    if $(CLOCK_CHECK_ENV) CORNER=$${corner:-ss} REPORT=$(CHECK_DIR)/cases/$$name.txt CHECK_DAMAGE=$$case \
+	        $(PNR_EXE) -exit -no_splash scripts/$$script > $$log 2>&1; then \
+	        echo "$$name: the check passed a bad input"; exit 1; \
+	    fi; \
+	    grep -q "^FAIL $$expected" $$log || { echo "$$name: no 'FAIL $$expected' in $$log"; exit 1; }; \
+	    echo "$$name: failed as expected"; \
+	done
+
+# Sign-off
+
+SIGNOFF_JOBS ?= 4
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
+
+# The command judges its own items against signoff/pending. An own check that
+# fails is open when signoff/pending lists it under its name, else it fails
+# the target.
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    key=$$(echo $${check#check-} | tr - _); \
+	    if $(MAKE) --no-print-directory $$check; then \
+	        if grep -q "^check_$$key[[:space:]]" signoff/pending 2>/dev/null; then \
+	            echo "$$check passed: remove its row from signoff/pending"; status=1; \
+	        fi; \
+	    elif grep -q "^check_$$key[[:space:]]" signoff/pending 2>/dev/null; then \
+	        echo "$$check failed, open in signoff/pending"; \
+	    else \
+	        echo "$$check failed"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
 
 # The machine's tools, which no package provides
 check-tools:
@@ -221,3 +345,127 @@ ci:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(EQ_DIR) $(STAMPS) $(BUILD)/signoff-* $(BUILD)/check_placement*.log
+
+# Hand-off views
+
+.PHONY: handoff test-pin-order
+
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_ODB ?= $(FINAL_ODB)
+HANDOFF_GDS ?= $(FINAL_GDS)
+HANDOFF_CHAINS ?= $(FLOW_RESULTS)/chains.txt
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_LAYOUT_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v .pg.v .func.sdc .shift.sdc) $(HANDOFF_WORK)/timing_view.sdc
+HANDOFF_CORNER_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+HANDOFF_ENV = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
+	FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS)
+
+$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).chains.txt: $(HANDOFF_CHAINS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_LAYOUT_VIEWS) &: $(HANDOFF_ODB) $(CONSTRAINTS) scripts/handoff_views.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	$(HANDOFF_ENV) HANDOFF_STEP=layout $(call pnr_script,scripts/handoff_views.tcl,$(HANDOFF_WORK)/layout.log)
+
+# One session for each corner. With several corners loaded, every Liberty
+# view would get the slow corner's clock-to-output.
+$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_ODB) $(HANDOFF_WORK)/timing_view.sdc scripts/handoff_views.tcl
+	$(HANDOFF_ENV) HANDOFF_STEP=$* $(call pnr_script,scripts/handoff_views.tcl,$(HANDOFF_WORK)/$*.log)
+	grep '^handoff: $* ' $(HANDOFF_WORK)/$*.log
+
+$(HANDOFF_DIR)/pin_order.csv: $(HANDOFF_ODB) scripts/pin_order.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	PIN_ORDER_ODB=$(HANDOFF_ODB) PIN_ORDER_CSV=$@ $(call pnr_script,scripts/pin_order.tcl,$(HANDOFF_WORK)/pin_order.log)
+	tail -1 $(HANDOFF_WORK)/pin_order.log
+
+handoff: $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).chains.txt $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_CORNER_VIEWS) $(HANDOFF_DIR)/pin_order.csv
+	@ls -l $(HANDOFF_DIR)
+
+# The written pin order must pass, and each damaged copy of it must fail with
+# its own message: two output bits swapped, and the last line cut short.
+PIN_ORDER_CASES := written:pass swapped:'FAIL pin alignment' cut:'FAIL the pin order check could not run'
+test-pin-order: $(HANDOFF_DIR)/pin_order.csv
+	@cases=$(HANDOFF_WORK)/cases; mkdir -p $$cases; \
+	cp $< $$cases/written.csv; \
+	sed -e 's/,pt_out_data\[7\],/,swap,/; s/,pt_out_data\[8\],/,pt_out_data[7],/; s/,swap,/,pt_out_data[8],/' $< > $$cases/swapped.csv; \
+	head -c -20 $< > $$cases/cut.csv; \
+	for entry in $(PIN_ORDER_CASES); do \
+	    case=$${entry%%:*}; expected=$${entry#*:}; log=$$cases/$$case.log; \
+	    if PIN_ORDER_CSV=$$cases/$$case.csv tclsh scripts/pin_order.tcl > $$log 2>&1; then result=pass; else result=fail; fi; \
+	    if [ "$$expected" = pass ]; then \
+	        [ $$result = pass ] || { echo "$$case: the check failed a good input"; cat $$log; exit 1; }; \
+	        echo "$$case: passed as expected"; \
+	    else \
+	        [ $$result = fail ] || { echo "$$case: the check passed a bad input"; exit 1; }; \
+	        grep -q "^$$expected" $$log || { echo "$$case: no '$$expected' in $$log"; exit 1; }; \
+	        echo "$$case: failed as expected"; \
+	    fi; \
+	done
+
+# Scan shift and four-state reset simulations
+
+.PHONY: scan-shift test-scan-shift xcheck test-xcheck
+
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+MACRO_MODELS := $(sort $(wildcard rtl/macros/*.v))
+SIM_MODEL_ARGS = --kit-models $(CELL_MODELS) --macro-models $(MACRO_MODELS) --simulator "$(SIM_RUN)"
+
+SCAN_DIR := $(BUILD)/scan
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_CHAINS ?= $(FLOW_RESULTS)/chains.txt
+SCAN_SHIFT = $(PYTHON) tests/scan/run_scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	$(SIM_MODEL_ARGS) --out $(SCAN_DIR)
+
+scan-shift: $(SCAN_NETLIST)
+	$(SCAN_SHIFT)
+
+# Each case damages the chain list or the netlist, and the run must fail with
+# the line that the case names.
+test-scan-shift: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_DIR)
+	@for case in tests/cases/scan/*.txt; do \
+	    name=$$(basename $$case .txt); \
+	    expected=$$(sed -n 's/^# expect: //p' $$case); \
+	    [ -n "$$expected" ] || { echo "$$name: no '# expect:' line"; exit 1; }; \
+	    log=$(SCAN_DIR)/$$name.log; \
+	    if $(SCAN_SHIFT) --case $$case > $$log 2>&1; then \
+	        echo "$$name: the scan shift passed a bad input"; exit 1; \
+	    fi; \
+	    grep -Eq "^$$expected$$" $$log || { echo "$$name: no line '$$expected' in $$log"; exit 1; }; \
+	    echo "$$name: failed as expected"; \
+	done
+
+XCHECK_DIR := $(BUILD)/xcheck
+XCHECK_SEEDS ?= 1 2 3
+XCHECK = $(PYTHON) tests/xcheck/run_xcheck.py $(SIM_MODEL_ARGS) --out $(XCHECK_DIR)
+
+# The RTL and the synthesized netlist start from unknown state, and the RTL
+# once more from random state for each seed.
+xcheck: $(SYNTH_NETLIST)
+	status=0; \
+	$(XCHECK) || status=1; \
+	$(XCHECK) --netlist $(SYNTH_NETLIST) || status=1; \
+	for seed in $(XCHECK_SEEDS); do \
+	    SIM_SEED=$$seed SIM_RANDOM_START=$(TOP) $(XCHECK) --name random$$seed || status=1; \
+	done; \
+	exit $$status
+
+test-xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	@for case in tests/cases/xcheck/*.txt; do \
+	    name=$$(basename $$case .txt); \
+	    expected=$$(sed -n 's/^# expect: //p' $$case); \
+	    [ -n "$$expected" ] || { echo "$$name: no '# expect:' line"; exit 1; }; \
+	    log=$(XCHECK_DIR)/$$name.log; \
+	    if $(XCHECK) --case $$case > $$log 2>&1; then \
+	        echo "$$name: the reset run passed a bad input"; exit 1; \
+	    fi; \
+	    grep -Eq "^$$expected$$" $$log || { echo "$$name: no line '$$expected' in $$log"; exit 1; }; \
+	    echo "$$name: failed as expected"; \
+	done

@@ -99,7 +99,8 @@ after a solve          {band, 0} to {band, 63} of the solve set's band
 after a ring write     the written address, once
 =====================  ======================================================
 
-tap_valid is 0 during a core reset.
+tap_valid is 0 from the eighth core_clk edge after core_rst_n falls until the
+reset clear stream starts.
 
 Register ring
 -------------
@@ -133,7 +134,9 @@ status  name       meaning
 
 An access takes about ten ring_clk cycles. A packet that arrives while an
 access is in progress is dropped. A header without its data beat is dropped.
-During ring_rst_n no packet is taken or forwarded and ring_out_valid is 0.
+During ring_rst_n no packet is taken or forwarded, and ring_out_valid is 0
+from the fourth ring_clk edge after ring_rst_n falls. A packet for any node
+that arrives while an access is in progress is dropped too.
 
 Registers
 ---------
@@ -215,10 +218,11 @@ address  name         bits  function
  ..                         TAP_DATAi holds bits 16i+15:16i
 0x058    TAP_DATA7    15:0  word bits 127:112 (bits 127:120 read 0)
 0x059    TAP_CMD      1:0   write 1: read the word into TAP_DATA; write 2:
-                            write TAP_DATA to the word and stream it
+                            write TAP_DATA to the word and stream it;
+                            reads 0
 =======  ===========  ====  ==================================================
 
-A TAP_CMD write while STATUS.tap_busy is 1 is answered busy and changes
+TAP_ADDR and TAP_DATA reset to 0. A TAP_CMD write while STATUS.tap_busy is 1 is answered busy and changes
 nothing. STATUS.tap_busy is 1 while RUN is 1, while a frame is armed or
 running, during a solve, a stream or the reset clear.
 
