@@ -1,0 +1,258 @@
+Ceibo-IQC integration notes
+===========================
+
+``ceibo_iqc`` is one flat ASAP7 block of 160.272 x 114.480 um, clocked by
+core_clk at 889 ps. It sits in the chip between the beamformer above it and
+the element compensators below it. The 513-bit pass-through bus enters on the
+north edge and leaves on the south edge two core_clk cycles later, straight
+below, and the tap port leaves on the south edge too. The loopback comes in on
+the west edge, and the register ring and scan on the east edge. The ports and
+their behaviour are given in the interface specification. These notes cover
+what the chip needs to place, feed, clock and time the block.
+
+The hand-off
+------------
+
+``make handoff`` writes every view from the final routed database into
+``build/handoff``. The views are written by sessions of the router from that
+database, and the GDS and the chain list are copied from the same layout run,
+so all of them describe one layout.
+
+============================  ============================================================
+file                          content and how it is made
+============================  ============================================================
+ceibo_iqc.gds                 the final GDS of the layout flow, copied
+ceibo_iqc.lef                 abstract (``write_abstract_lef -bloat_occupied_layers``):
+                              the outline, every pin, and M1 to M7 blocked over the block
+ceibo_iqc.v                   gate netlist without fillers, decaps and taps, for timing and
+                              simulation (``write_verilog``)
+ceibo_iqc.pg.v                gate netlist with every cell and the VDD and VSS connections,
+                              for LVS at the chip (``write_verilog -include_pwr_gnd``)
+ceibo_iqc_SS.lib, _TT, _FF    one Liberty cell per corner (``write_timing_model``), each
+                              written in a session that has only that corner loaded
+ceibo_iqc_SS.spef, _TT, _FF   parasitics extracted with the platform's RC rules
+                              (``extract_parasitics``, ``write_spef``), for flat timing
+ceibo_iqc.func.sdc            functional mode constraints, with the sourced files written
+                              in place
+ceibo_iqc.shift.sdc           scan shift constraints, written the same way
+pin_order.csv                 pin order along the north and south edges (see below)
+ceibo_iqc.chains.txt          the scan chain list of the layout flow, copied
+============================  ============================================================
+
+The Liberty views are timed in functional mode from the functional SDC with
+its ``set_driving_cell`` line removed. The model would otherwise count the
+port driver's delay (about 25 ps on ASAP7) into every arc from an input,
+and the chip adds its own drivers anyway. The derived SDC is kept as
+``build/handoff/work/timing_view.sdc``, beside the logs. Note that the views
+were written with the SDC's 5% derates in force, and with the 10% derate on
+the SRAMs. To avoid counting the 5% twice, the chip should take the block's
+arcs without a derate of its own (``set_timing_derate`` of 1.0 on the
+instance) or accept the extra margin.
+
+The flat netlist and SPEF let the chip time across the block
+(``read_spef -path`` on the instance). ASAP7 has one set of RC rules, so the
+three SPEF files come from the same extraction and differ only by rounding.
+
+Placement
+---------
+
+The block must be placed unmirrored (R0). A mirror about the vertical axis
+would reverse the bit order along the north and south edges, and one about the
+horizontal axis would swap the two edges.
+
+Supply pins
+-----------
+
+The block has one supply, VDD and VSS. Its pins are the M7 straps of its own
+grid, which run north to south over the whole core:
+
+=========  =====  =====  ============  ==========  ========================================
+net        layer  count  width         pitch       position (left edge of strap k, k = 0..14)
+=========  =====  =====  ============  ==========  ========================================
+VDD        M7     15     0.544 um      10.8 um     x = 3.480 + 10.8 k um
+VSS        M7     15     0.544 um      10.8 um     x = 2.808 + 10.8 k um
+=========  =====  =====  ============  ==========  ========================================
+
+Each strap runs from y = 1.071 to 113.409 um. The chip must feed the block
+from M8 straps that run east to west across it and connect to every VDD and
+every VSS strap through V7 vias. The abstract blocks M1 to M7 over the whole
+block, so chip wires pass over it on M8 and M9 only.
+
+IR drop
+~~~~~~~
+
+The specification's limit of 3% static drop per rail (21 mV at the typical
+0.7 V) is the block's own share. It is judged with every M7 strap held at the
+supply along its whole length, so it covers the drop from the M7 straps down
+to the cells and SRAMs. The drop in the chip's grid down to the M7 straps,
+along the straps between two M8 feeds included, adds to it. In a hierarchy the
+levels therefore share one drop budget. For example, a chip that allows 5% at
+every cell leaves its own grid 2% down to the block's M7 straps. The chip's
+analysis must show that share with the block drawing its full current.
+
+Clocks
+------
+
+=========  ==========  =====  ================================  ============
+clock      edge        layer  pin centre (um)                   period
+=========  ==========  =====  ================================  ============
+core_clk   north       M5     x = 80.124                        889 ps
+lb_clk     west        M4     y = 56.748                        2 ns
+ring_clk   east        M6     y = 31.440                        10 ns
+scan_clk   east        M6     y = 74.640                        10 ns
+=========  ==========  =====  ================================  ============
+
+core_clk enters at the middle of the north edge and reaches the block's
+flops through the block's own tree. The insertion delay at the pass-through
+flops is held to 250 to 350 ps at SS with the 5% derates. The neighbours must
+match it. Their flops that launch pt_in_data and capture pt_out_data must be
+clocked at the same time as the block's pass-through flops, so a neighbour's
+tree must present the same total delay from the chip's common clock point, or
+the chip's tree must make up the difference. For example, if the chip's tree
+reaches the block's core_clk pin 400 ps after the common point, the block's
+pass-through flops see the edge about 700 ps after it, and so must the
+beamformer's output flops. Every picosecond of difference comes out of the
+400 ps port budgets below.
+
+The Liberty views give the block's clock tree delay (min and max clock tree
+path on core_clk), so a chip tree built to them sees the block's insertion.
+The figures below come from the hand-off trial on the routed one-lane
+layout after the shift-mode hold ECO, read in the hand-off sessions with the
+derates in force (ps):
+
+======  ========================  ========================  ============  ===========
+corner  core_clk at pass-through  mean core_clk arrival at  worst setup   worst hold
+        flops, early to late      all registers             slack         slack
+======  ========================  ========================  ============  ===========
+SS      242.2 to 286.6            271.2                     -14.9         24.9
+TT      175.3 to 208.6            197.3                     88.0          13.9
+FF      137.9 to 165.4            156.2                     140.0         7.9
+======  ========================  ========================  ============  ===========
+
+The slacks are estimates, because they rest on the typical-only SRAM views.
+That layout is not signed off. It misses setup at SS by 14.9 ps, and its
+earliest pass-through flop at SS is 7.8 ps below the 250 ps floor, so a
+neighbour should be built to the window, not to these figures.
+
+lb_clk is forwarded with the loopback data, and its insertion inside the
+block is kept below 150 ps. ring_clk and scan_clk are slow and need no
+matching beyond the port budgets.
+
+Port budgets
+------------
+
+Budgets on core_clk, ring_clk and scan_clk count from the mean clock arrival
+at the block's registers. Each input is assumed to be driven by a
+BUFx2_ASAP7_75t_L, and each output to see 4 fF. A stronger driver or a
+smaller load is fine, but a weaker driver or a larger load is not.
+
+===============================  ===========  ===========================================
+ports                            clock        time allowed outside the block
+===============================  ===========  ===========================================
+pt_in_valid, pt_in_data          core_clk     input arrives 0 to 400 ps after the edge
+pt_out_valid, pt_out_data        core_clk     0 to 400 ps for the wire and the setup of
+                                              the flop below
+tap_valid, tap_addr, tap_data    core_clk     0 to 355 ps
+tap_ready                        core_clk     input arrives 0 to 534 ps after the edge
+lb_valid, lb_data                lb_clk       input changes 0.2 to 1.0 ns after the
+                                              rising edge at the lb_clk pin
+ring_in_*, ring_out_*            ring_clk     0 to 5 ns
+scan_in, scan_out (shift)        scan_clk     0 to 5 ns
+core_rst_n, lb_rst_n,            none         asynchronous
+ring_rst_n
+===============================  ===========  ===========================================
+
+The lower bound of 0 ps is the hold side. A neighbour's output must not change
+before the edge at the block's registers, and the flop below must need no
+hold time beyond the wire's delay.
+
+Pin order
+---------
+
+``pin_order.csv`` lists every pin on the north and south edges, west to east
+along each edge:
+
+==========  ==============================================================
+column      content
+==========  ==============================================================
+edge        north or south
+order       position along the edge, from 1 at the west end
+pin         port name
+layer       metal layer of the pin
+x_um        x of the pin centre from the block's origin
+y_um        y of the pin centre from the block's origin
+==========  ==============================================================
+
+The north edge carries pt_in_valid at the west end and pt_in_data[0] to
+pt_in_data[511] after it, on M7, with core_clk and core_rst_n on M5 at the
+middle. The south edge carries pt_out_valid and pt_out_data in the same order
+and at the same x, and the 138 tap port pins on M5 and M7 alternately from
+x = 110.028 to 157.712 um. The bits lie on M7 tracks, so their spacing varies
+between 0.256 and 0.320 um, and the chip must take the positions from the
+file, not from a fixed pitch.
+
+The alignment rule is that pt_in_data[i] lies directly above pt_out_data[i],
+on the same layer and at the same x, and likewise for the valid bit. For
+example, pt_in_data[0] is at x = 1.552 um on the north edge and pt_out_data[0]
+at x = 1.552 um on the south edge. The beamformer must drive bit i from a pin
+at the chip x of the block's origin plus that x, and the neighbour below must
+take bit i at the same x, so each bit runs straight down on M7 through all
+three. ``make handoff`` checks the rule on the written file and fails if any
+of the 513 pairs is off by more than 0.5 nm, on another layer or out of bit
+order. ``make test-pin-order`` shows the check failing on two swapped bits and
+on a cut line.
+
+Resets
+------
+
+core_rst_n, lb_rst_n and ring_rst_n are active low and asynchronous at the
+pins. Each must be held low for at least 100 ns, and each may be asserted alone
+(the specification gives the effect of each). They are synchronized inside the
+block, so the chip's reset controller needs no timing relation to the clocks,
+only clean edges. Inside, every path from a reset pin is bounded to 889 ps.
+
+Scan
+----
+
+========================  ================================================================
+port                      connection
+========================  ================================================================
+scan_mode                 test controller, 0 in functional operation, 1 in shift mode
+scan_en                   test controller, 0 in functional operation, 1 while shifting
+scan_clk                  test clock, 100 MHz at most
+scan_in[15:0]             chain inputs, may be tied low outside test
+scan_out[15:0]            chain outputs, unused outside test
+========================  ================================================================
+
+scan_mode selects scan_clk at the roots of core_clk, lb_clk and ring_clk, and
+scan_en opens every regional clock gate. Both are static in the functional
+SDC (held at 0), so the chip must not toggle them in functional operation.
+There are 16 chains, none crossing a clock domain. Their lengths in the
+hand-off trial are listed here, and ``ceibo_iqc.chains.txt`` gives each flop:
+
+=========  =========  =================
+chains     clock      flops per chain
+=========  =========  =================
+0 to 13    core_clk   610 or 611
+14         lb_clk     457
+15         ring_clk   96
+=========  =========  =================
+
+The scan flops have only an inverted output, so the data inverts at every flop
+of a chain, and the test patterns must allow for it.
+
+Not in the hand-off
+-------------------
+
+* Timing views for shift mode. Scan shift at the chip must be timed flat,
+  with the netlist, the SPEF and the shift SDC.
+* Path exceptions given with -through or -to. The timing model leaves them
+  out, so its arcs to scan_out and the crossing bounds are tighter than the
+  SDC's, never looser.
+* Real SS and FF timing of the SRAMs. Their views are typical only, so every
+  figure that rests on them is an estimate.
+* Minimum and maximum RC corners, which ASAP7 does not provide.
+* Antenna data in the abstract. Nets that the chip routes into the block's
+  pins are not checked for antennas against the block's gates.
+* A power model. The Liberty views carry timing only.
+* A second supply or a power domain, which the block does not have.
