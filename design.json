@@ -84,7 +84,9 @@
       "+test=ring",
       "+test=passthru",
       "+test=ingress",
-      "+test=resets"
+      "+test=resets",
+      "+test=saturate",
+      "+test=boundary"
     ]
   },
   "spec": "doc/specification.rst",
