@@ -72,7 +72,7 @@ define content_stamp
 endef
 
 .PHONY: all check-tools synth synth-units floorplan place equivalence equivalence-synth early signoff-ci check-placement test-check-placement \
-	check-floorplan test-check-floorplan ci signoff clean FORCE cts route eco finish own-checks test-own-checks \
+	check-floorplan test-check-floorplan ci signoff clean FORCE cts route eco finish picture own-checks test-own-checks \
 	check-clock-targets check-gating check-vt check-floorplan-final
 all: place
 
@@ -211,12 +211,16 @@ $(ROUTED_ODB): $(CTS_ODB)
 
 route: $(ROUTED_ODB)
 
-# Margins of the ECO's repairs and the pass-through clock floor (ps)
+# Margins of the ECO's repairs and its clock arrival floors (ps, late at SS)
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 5
+ECO_GATE_LATE_FLOOR ?= 146
+ECO_GATE_LATE_CEILING ?= 176
 ECO_PASSTHRU_LATE_FLOOR ?= 300
+ECO_PASSTHRU_LATE_CEILING ?= 340
 ECO_OPTIONS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	ECO_PASSTHRU_LATE_FLOOR=$(ECO_PASSTHRU_LATE_FLOOR)
+	ECO_GATE_LATE_FLOOR=$(ECO_GATE_LATE_FLOOR) ECO_GATE_LATE_CEILING=$(ECO_GATE_LATE_CEILING) \
+	ECO_PASSTHRU_LATE_FLOOR=$(ECO_PASSTHRU_LATE_FLOOR) ECO_PASSTHRU_LATE_CEILING=$(ECO_PASSTHRU_LATE_CEILING)
 
 $(STAMPS)/eco.sha: $(ROUTED_ODB) FORCE
 	$(call content_stamp,$(ECO_SCRIPT) $(CONSTRAINTS),$(ECO_OPTIONS))
@@ -238,10 +242,19 @@ $(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_GDS) &: $(ECO_O
 
 finish: $(FINAL_DEF) $(FINAL_GDS)
 
+# Picture of the routed layout for the documents
+PICTURE_WIDTH ?= 460
+doc/layout.png: $(FINAL_DEF)
+	@mkdir -p $(CHECK_DIR)
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) DEF=$(FINAL_DEF) PICTURE=$(abspath $@) PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	    $(OPENROAD) -exit flow/picture.tcl > $(CHECK_DIR)/picture.log 2>&1 || { tail -5 $(CHECK_DIR)/picture.log; exit 1; }
+
+picture: doc/layout.png
+
 # Own checks of the final layout
 
 CHECK_DIR := $(BUILD)/checks
-CLOCK_CHECK_ENV = FLOW_HOME=$(FLOW_HOME) ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF)
+CLOCK_CHECK_ENV = FLOW_HOME=$(FLOW_HOME) ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC=constraints/$(TOP).func.sdc
 
 check-clock-targets: $(FINAL_ODB) $(FINAL_SPEF)
 	@mkdir -p $(CHECK_DIR)
@@ -304,19 +317,20 @@ test-own-checks: $(FINAL_ODB) $(FINAL_SPEF)
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
 
-# The command judges its own items against signoff/pending. An own check that
-# fails is open when signoff/pending lists it under its name, else it fails
-# the target.
+# The command judges its own items against signoff/pending. Each of our own
+# checks and simulations then runs, and one that fails is open when
+# signoff/pending lists it under its target's name (with underscores), else it
+# fails the target.
+OWN_SIGNOFF := $(OWN_CHECKS) scan-shift xcheck
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
-	for check in $(OWN_CHECKS); do \
-	    key=$$(echo $${check#check-} | tr - _); \
+	for check in $(OWN_SIGNOFF); do \
+	    key=$$(echo $$check | tr - _); \
+	    listed=0; grep -q "^$$key[[:space:]]" signoff/pending 2>/dev/null && listed=1; \
 	    if $(MAKE) --no-print-directory $$check; then \
-	        if grep -q "^check_$$key[[:space:]]" signoff/pending 2>/dev/null; then \
-	            echo "$$check passed: remove its row from signoff/pending"; status=1; \
-	        fi; \
-	    elif grep -q "^check_$$key[[:space:]]" signoff/pending 2>/dev/null; then \
+	        if [ $$listed = 1 ]; then echo "$$check passed: remove its row from signoff/pending"; status=1; fi; \
+	    elif [ $$listed = 1 ]; then \
 	        echo "$$check failed, open in signoff/pending"; \
 	    else \
 	        echo "$$check failed"; status=1; \
