@@ -1,0 +1,37 @@
+Layout runs
+===========
+
+Each run below went from the synthesized netlist to GDS, or as far as it
+got, with ``make finish NUM_CORES=8``, and was judged by the sign-off command
+and the project's own checks (``make own-checks``). A record of each run that
+decided something sits beside this file. ``signoff.csv`` holds the figures
+that the sign-off command's record check compares against, and is written by
+``signoff run --record``.
+
+Setup and hold are the worst slack over both modes and all three corners at
+sign-off, except where noted. TNS is the total of the negative setup slack.
+Overflow is the global router's final count of overflowing gcell edges. DRC
+is the router's count plus the kit deck's, and area is the standard-cell area
+without fill, decap and taps.
+
+=====  ==================  ===================  ========  ========  =========  ========  =====  ========  ======
+run    commit              stage reached        WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC    area um2  cells
+=====  ==================  ===================  ========  ========  =========  ========  =====  ========  ======
+001    74a94e8             detailed route       +40.6 a   0         n/a        0         1,520  n/a       n/a
+002    74a94e8 + fix       full sign-off        +29.7     0         -46.5      0         0      7,991     54,455
+003    0fbf83b + changes   GDS, timing only     +2.9      0         +10.0      n/a       0 b    n/a       n/a
+004    6e51d87 + changes   full sign-off        -23.3     -23.3     +7.2       n/a       0      7,978     54,408
+005    6e51d87 + changes   GDS, timing only     +34.0     0         -2.5       n/a       0 b    n/a       n/a
+006    6e51d87 + changes   full sign-off, PASS  +10.9     0         +9.6       6         0      8,026     54,961
+=====  ==================  ===================  ========  ========  =========  ========  =====  ========  ======
+
+a. The global router's own estimate. The run stopped before extraction.
+
+b. The router's count only. The DRC deck did not run.
+
+Each run took the flow and checks of its commit plus the changes that its
+record and the ones before it describe. Run 006 also held an RTL change to
+``iqc_sequencer.sv`` that was not yet committed. Run 005 is the first of the
+two tries in its record, and the second try is run 006. The global router of
+run 006 ended with six overflowing gcell edges, which detailed routing
+cleared.
