@@ -186,7 +186,7 @@ equivalence-synth: $(SYNTH_NETLIST) $(REFERENCE)
 # Sign-off
 
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff-ci -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci -j $(THREADS)
 
 early: $(PLACED_DEF) $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early -j $(THREADS)
@@ -347,13 +347,16 @@ check-tools:
 	@echo "tools found"
 
 # What CI runs. Every step runs, and the target fails if any failed.
-CI_STEPS := check-tools signoff-ci synth place check-placement test-check-placement equivalence early check-floorplan test-check-floorplan
+CI_STEPS := check-tools signoff-ci synth place check-placement test-check-placement equivalence early \
+	check-floorplan test-check-floorplan scan-shift test-scan-shift xcheck test-xcheck
 ci:
-	failed=; \
+	failed=; passed=0; count=0; \
 	for step in $(CI_STEPS); do \
 	    echo "=== $$step"; \
-	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	    count=$$((count + 1)); \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed="$$failed $$step"; fi; \
 	done; \
+	echo "$$passed passed, $$((count - passed)) failed"; \
 	if [ -n "$$failed" ]; then echo "CI failed:$$failed"; exit 1; fi; \
 	echo "CI passed"
 

@@ -62,7 +62,8 @@ Findings
      - high
      - In func, scan_in and scan_out are bounded by a commented
        set_max_delay of 889 ps with set_false_path -hold.
-     - ``signoff run --early`` in CI (sdc, constrained, exceptions)
+     - ``signoff run --early`` in CI (sdc, constrained, exceptions);
+       the whole sign-off of run 006 (sdc, constrained and exceptions in func)
    * - R6
      - A 16-bit 3 x 4 complex map needs 13 multipliers per lane, about
        11,000 cells against 6,000.
@@ -76,29 +77,32 @@ Findings
      - high
      - Pass-through rows and tap port flops balanced within 30 ps of the
        mean sink arrival at SS and FF.
-     - per-region clock report from the routed database; sign-off clocks
+     - per-region clock report of run 006 (port registers within 12.4 ps at
+       SS, 9.7 ps at FF); sign-off clocks check of run 006
    * - R8
      - With scan_en held at 1 the timer passes no edge through an ICG, so
        shift-mode hold through the gates is never repaired.
      - high
      - The flow's SDC leaves scan_en and scan_mode free; only sign-off's
        modes set them by case analysis.
-     - sign-off hold in shift at FF; the scan shift simulation
+     - sign-off hold in shift of run 006 (+9.6 ps at FF); ``make scan-shift``
+       through all sixteen chains
    * - R9
      - The clock window ignored the 5% OCV it is judged with: 345 ps
        nominal becomes 362 ps late.
      - medium
      - The tree is built for nominal 285 to 333 ps at sinks and 126 to
        171 ps at gates.
-     - per-region clock report at SS with OCV
+     - per-region clock report of run 006 at SS with OCV (sinks 257.5 to
+       329.6 ps, gates 131.4 to 177.8 ps)
    * - R10
      - A column of three accumulator SRAMs (95.2 um, over 103 um with
        keep-outs) leaves no room for the pass-through rows.
      - medium
      - Tone SRAMs in two columns of two across the despread channel, the
        leakage SRAM at the channel's south end.
-     - floorplan check in CI (macros inside the core, keep-outs,
-       orientation)
+     - floorplan check in CI and on the final layout of run 006 (macros
+       inside the core, keep-outs, orientation)
    * - R11
      - A skipped solve never reads the accumulators, so the next chip 0
        pass would wait forever.

@@ -116,23 +116,22 @@ beamformer's output flops. Every picosecond of difference comes out of the
 
 The Liberty views give the block's clock tree delay (min and max clock tree
 path on core_clk), so a chip tree built to them sees the block's insertion.
-The figures below come from the hand-off trial on the routed one-lane
-layout after the shift-mode hold ECO, read in the hand-off sessions with the
-derates in force (ps):
+The figures below come from the signed-off layout of run 006 (see runs/):
+the pass-through arrivals from the project's clock report at SS and FF with
+the 5% derates, and the mean arrival and slacks from the sign-off run (ps):
 
 ======  ========================  ========================  ============  ===========
 corner  core_clk at pass-through  mean core_clk arrival at  worst setup   worst hold
         flops, early to late      all registers             slack         slack
 ======  ========================  ========================  ============  ===========
-SS      242.2 to 286.6            271.2                     -14.9         24.9
-TT      175.3 to 208.6            197.3                     88.0          13.9
-FF      137.9 to 165.4            156.2                     140.0         7.9
+SS      261.6 to 309.0            291.7                     +10.9         +30.5
+TT      not reported              211.5                     +107.0        +16.2
+FF      148.5 to 176.7            167.3                     +155.7        +9.6
 ======  ========================  ========================  ============  ===========
 
-The slacks are estimates, because they rest on the typical-only SRAM views.
-That layout is not signed off. It misses setup at SS by 14.9 ps, and its
-earliest pass-through flop at SS is 7.8 ps below the 250 ps floor, so a
-neighbour should be built to the window, not to these figures.
+The slacks are estimates where paths touch the SRAMs, because their views are
+typical only. A neighbour should still be built to the 250 to 350 ps window
+at SS, not to these figures, which move with every layout run.
 
 lb_clk is forwarded with the loopback data, and its insertion inside the
 block is kept below 150 ps. ring_clk and scan_clk are slow and need no
@@ -227,8 +226,8 @@ scan_out[15:0]            chain outputs, unused outside test
 scan_mode selects scan_clk at the roots of core_clk, lb_clk and ring_clk, and
 scan_en opens every regional clock gate. Both are static in the functional
 SDC (held at 0), so the chip must not toggle them in functional operation.
-There are 16 chains, none crossing a clock domain. Their lengths in the
-hand-off trial are listed here, and ``ceibo_iqc.chains.txt`` gives each flop:
+There are 16 chains, none crossing a clock domain. Their lengths in
+run 006 are listed here, and ``ceibo_iqc.chains.txt`` gives each flop:
 
 =========  =========  =================
 chains     clock      flops per chain

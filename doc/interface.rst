@@ -166,7 +166,7 @@ address  name         bits  reset    function
 0x007    STEP         7:4   8        LEAK_STEP
 0x008    THRESHOLD    12:0  0        tone 0 direct-bin threshold
 0x010    MAP          11:0  0        W[t][k].I at 0x010 + 8t + 2k, .Q at +1
- ..0x027                             (t = 0..2, k = 0..3)
+..0x027                              (t = 0..2, k = 0..3)
 0x028    GAIN_I       11:0  0        G.I
 0x029    GAIN_Q       11:0  0        G.Q
 0x02A    OFFSET_I_LO  15:0  0        OFFSET.I bits 15:0

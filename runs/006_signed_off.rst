@@ -87,3 +87,41 @@ layout it adds no pad either way, and the rebuilt DEF was identical.
 The ECO's hold repair also meets three clock mux endpoints that the flow SDC
 times against scan_mode (-4.7 ns). It leaves them alone, and sign-off's SDCs
 do not have them.
+
+Per-region clock report
+-----------------------
+
+From ``make check-clock-targets`` on the routed database of this run (the
+hand-off's per-region report), core_clk with the 5% derates, ps::
+
+  core_clk at ss, derates 0.95 early and 1.05 late, ps
+  region     gate_min gate_max  sinks early_min late_max     skew
+  solve         131.6    150.8   2359    257.5    308.8     51.3
+  correlate     131.4    150.7   2071    261.1    312.6     51.4
+  ungated           -        -   1163    261.6    309.0     47.5
+  taps          154.5    177.8    875    276.4    329.6     53.2
+  despread      147.8    170.1   1014    277.5    329.5     52.0
+  config        148.4    170.8   1042    274.5    325.1     50.6
+  ingress       151.3    174.3     34    280.0    323.8     43.8
+  flops             -        -   8547    257.5    328.9     71.4
+  port group          flops late_min late_max     mean worst_offset
+  pass-through-in       513    302.3    308.7    304.9       10.6
+  pass-through-out      513    301.9    309.0    304.9       11.0
+  tap-ready             142    322.7    325.3    324.1       12.4
+  tap-out               137    322.9    325.3    324.1       12.4
+
+  core_clk at ff, derates 0.95 early and 1.05 late, ps
+  region     gate_min gate_max  sinks early_min late_max     skew
+  solve          74.8     85.3   2359    147.3    176.5     29.2
+  correlate      74.7     85.2   2071    150.5    179.5     29.0
+  ungated           -        -   1163    148.5    176.7     28.2
+  taps           89.4    102.3    875    159.9    191.1     31.2
+  despread       82.3     94.1   1014    156.9    186.6     29.7
+  config         83.4     95.4   1042    156.4    185.7     29.4
+  ingress        86.5     99.1     34    161.6    185.9     24.3
+  flops             -        -   8547    147.3    190.1     42.8
+  port group          flops late_min late_max     mean worst_offset
+  pass-through-in       513    170.6    176.7    173.2        7.6
+  pass-through-out      513    169.7    176.0    172.8        8.5
+  tap-ready             142    184.5    187.8    186.5        9.7
+  tap-out               137    184.5    187.8    186.5        9.7
