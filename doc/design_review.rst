@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started,
+The architecture was reviewed against the requirements before design work started,
 by working concrete cases through it: area and pin counts against the
-floorplan, timing budgets across boundaries and corners, the clock and power
-plans, and the design's own hazards. A second review of the plan added the
+floorplan, timing budgets across boundaries and corners, the clocking, the
+power grid and the design's own hazards. A second review of the architecture added the
 cases S1 to S6. Every fault below was fixed in the specification before the
 RTL was written, and each is covered by the testbench run or layout run named
 in the last column. Testbench runs are named by their plusargs (for example

@@ -25,7 +25,7 @@ Fix
 ---
 
 The ECO now pads the trunk too, ahead of ``clk_trunk_center``, until the
-earliest gate reaches 146 ps late at SS (about 126 ps early, the plan's
+earliest gate reaches 146 ps late at SS (about 126 ps early, the specification's
 nominal floor). It does this before the pass-through floor, since a trunk pad
 also delays the ungated branch. One BUFx2 pad added 21 ps, more than the
 10 ps that we expected, because it drives the BUFx12f trunk buffer's input
