@@ -328,7 +328,7 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
 	for check in $(OWN_SIGNOFF); do \
 	    key=$$(echo $$check | tr - _); \
 	    listed=0; grep -q "^$$key[[:space:]]" signoff/pending 2>/dev/null && listed=1; \
-	    if $(MAKE) --no-print-directory $$check; then \
+	    if $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL_NETLIST); then \
 	        if [ $$listed = 1 ]; then echo "$$check passed: remove its row from signoff/pending"; status=1; fi; \
 	    elif [ $$listed = 1 ]; then \
 	        echo "$$check failed, open in signoff/pending"; \

@@ -23,6 +23,7 @@ run    commit              stage reached        WNS (ps)  TNS (ps)  hold (ps)  o
 004    6e51d87 + changes   full sign-off        -23.3     -23.3     +7.2       n/a       0      7,978     54,408
 005    6e51d87 + changes   GDS, timing only     +34.0     0         -2.5       n/a       0 b    n/a       n/a
 006    6e51d87 + changes   full sign-off, PASS  +10.9     0         +9.6       6         0      8,026     54,961
+007    eb93660             full sign-off, PASS  +10.9     0         +9.6       6         0      8,026     54,961
 =====  ==================  ===================  ========  ========  =========  ========  =====  ========  ======
 
 a. The global router's own estimate. The run stopped before extraction.
@@ -34,4 +35,5 @@ record and the ones before it describe. Run 006 also held an RTL change to
 ``iqc_sequencer.sv`` that was not yet committed. Run 005 is the first of the
 two tries in its record, and the second try is run 006. The global router of
 run 006 ended with six overflowing gcell edges, which detailed routing
-cleared.
+cleared. Run 007 rebuilt everything from a clean checkout of eb93660, the
+commit that holds run 006's changes, and gave the same figures.
