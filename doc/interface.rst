@@ -39,6 +39,10 @@ scan_out        out  16     scan_clk   chain outputs
 ==============  ===  =====  =========  ========================================
 
 In functional operation scan_mode and scan_en are 0 and scan_in is ignored.
+scan_mode must change only while core_clk, lb_clk, ring_clk and scan_clk are
+all stopped, because it switches the clock muxes at the roots. Its paths into
+the muxes are therefore not timed, and the scan shift simulation asserts the
+rule.
 The scan chains are stitched in the layout, so in the RTL scan_out is 0.
 
 Timing at the ports

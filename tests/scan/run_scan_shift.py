@@ -49,8 +49,10 @@ def read_chains(path: pathlib.Path) -> dict[int, list[tuple[str, str]]]:
     return chains
 
 
-def write_chains(chains: dict[int, list[tuple[str, str]]], path: pathlib.Path, source: pathlib.Path) -> None:
+def write_chains(chains: dict[int, list[tuple[str, str]]], path: pathlib.Path, source: pathlib.Path,
+                 mode_switch: int = -1) -> None:
     lines = [f"// Written by tests/scan/run_scan_shift.py from {source}"]
+    lines.append(f"localparam int MODE_SWITCH_CYCLE = {mode_switch};")
     lengths = [len(chains[chain]) for chain in range(SCAN_WIDTH)]
     lines.append(f"localparam int CHAIN_COUNT = {SCAN_WIDTH};")
     lines.append(f"localparam int CHAIN_LENGTH [CHAIN_COUNT] = '{{{', '.join(map(str, lengths))}}};")
@@ -102,10 +104,17 @@ def scan_input_net(netlist_text, instance):
     return match.group(2)
 
 
-def apply_case(case: pathlib.Path, chains, netlist: pathlib.Path, out: pathlib.Path) -> pathlib.Path:
+def apply_case(case: pathlib.Path, chains, netlist: pathlib.Path, out: pathlib.Path) -> tuple[pathlib.Path, int]:
     actions = [line.split() for line in case.read_text().splitlines() if line.strip() and not line.startswith("#")]
     netlist_text = None
+    mode_switch = -1
     for words in actions:
+        # mode_switch CYCLE: scan_mode drops and rises again while scan_clk is high in that shift
+        if words[0] == "mode_switch":
+            if len(words) != 2 or not words[1].isdigit():
+                raise ChainError(f"{case}: cannot read '{' '.join(words)}'")
+            mode_switch = int(words[1])
+            continue
         if len(words) != 3 or not words[1].isdigit() or not words[2].isdigit():
             raise ChainError(f"{case}: cannot read '{' '.join(words)}'")
         action, chain, position = words[0], int(words[1]), int(words[2])
@@ -122,10 +131,10 @@ def apply_case(case: pathlib.Path, chains, netlist: pathlib.Path, out: pathlib.P
         else:
             raise ChainError(f"{case}: unknown action '{action}'")
     if netlist_text is None:
-        return netlist
+        return netlist, mode_switch
     edited = out / f"{netlist.stem}.{case.stem}.v"
     edited.write_text(netlist_text)
-    return edited
+    return edited, mode_switch
 
 
 def main() -> int:
@@ -151,8 +160,9 @@ def main() -> int:
     try:
         chains = read_chains(args.chains)
         netlist = args.netlist
+        mode_switch = -1
         if args.case:
-            netlist = apply_case(args.case, chains, args.netlist, out)
+            netlist, mode_switch = apply_case(args.case, chains, args.netlist, out)
     except ChainError as error:
         print(f"scan shift: {error}")
         return 1
@@ -160,7 +170,7 @@ def main() -> int:
         print(f"chain {chain}: {chains[chain][0][0]}, {len(chains[chain])} flops listed")
 
     # Sources
-    write_chains(chains, out / "scan_chains.svh", args.chains)
+    write_chains(chains, out / "scan_chains.svh", args.chains, mode_switch)
     models = kit_cells.write_models(args.kit_models, args.out / "cells")
     sources = [TESTBENCH, netlist.resolve(), *[path.resolve() for path in args.macro_models], *models]
     files = out / "files.f"
@@ -176,11 +186,14 @@ def main() -> int:
     verdicts = re.findall(r"^chain (\d+): .*: (pass|FAIL)$", text, re.M)
     for line in re.findall(r"^chain \d+: .*(?:pass|FAIL|fits .*)$", text, re.M):
         print(line)
+    assertions = [line for line in text.splitlines() if "ASSERT FAIL" in line]
+    for line in assertions[:5]:
+        print(line)
     passed = {int(chain) for chain, verdict in verdicts if verdict == "pass"}
     failed = sorted(int(chain) for chain, verdict in verdicts if verdict == "FAIL")
     missing = sorted(set(range(SCAN_WIDTH)) - passed - set(failed))
 
-    ok = result.returncode == 0 and not failed and not missing and "SCAN SHIFT PASS" in text
+    ok = result.returncode == 0 and not failed and not missing and not assertions and "SCAN SHIFT PASS" in text
     if failed:
         print(f"scan shift: chains {' '.join(map(str, failed))} failed")
     if missing:

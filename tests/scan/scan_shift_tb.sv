@@ -82,7 +82,13 @@ module scan_shift_tb;
             scan_in[chain] = stimulus[chain][cycle];
         end
         #HALF_PERIOD scan_clk = 1'b1;
-        #HALF_PERIOD scan_clk = 1'b0;
+        if (cycle == MODE_SWITCH_CYCLE) begin
+            #1 scan_mode = 1'b0;
+            #1 scan_mode = 1'b1;
+            #(HALF_PERIOD - 2) scan_clk = 1'b0;
+        end else begin
+            #HALF_PERIOD scan_clk = 1'b0;
+        end
     endtask
 
     task automatic check_flops(int shifts);
@@ -98,6 +104,17 @@ module scan_shift_tb;
             end
         end
     endtask
+
+    // scan_mode is static: it may change only while every clock is stopped
+    // and low, which the flow SDC relies on when it leaves its paths untimed.
+    realtime clock_edge_time = 0;
+    always @(core_clk or lb_clk or ring_clk or scan_clk) clock_edge_time = $realtime;
+    always @(scan_mode) begin
+        if ($realtime > 0) begin
+            assert ({core_clk, lb_clk, ring_clk, scan_clk} == 4'b0 && $realtime - clock_edge_time >= HALF_PERIOD)
+            else $error("ASSERT FAIL scan_mode changed while a clock was running");
+        end
+    end
 
     initial begin
         int failed;
