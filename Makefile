@@ -242,12 +242,17 @@ $(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_GDS) &: $(ECO_O
 
 finish: $(FINAL_DEF) $(FINAL_GDS)
 
-# Picture of the routed layout for the documents
-PICTURE_WIDTH ?= 460
-doc/layout.png: $(FINAL_DEF)
-	@mkdir -p $(CHECK_DIR)
-	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) DEF=$(FINAL_DEF) PICTURE=$(abspath $@) PICTURE_WIDTH=$(PICTURE_WIDTH) \
-	    $(OPENROAD) -exit flow/picture.tcl > $(CHECK_DIR)/picture.log 2>&1 || { tail -5 $(CHECK_DIR)/picture.log; exit 1; }
+# Floorplan picture for the documents, without the signal routing. The router
+# dumps the shapes with the cells' clock regions, and KLayout draws them.
+PICTURE_ODB ?= $(FINAL_ODB)
+PICTURE_WIDTH ?= 900
+PICTURE_DIR := $(BUILD)/picture
+doc/layout.png: $(PICTURE_ODB) scripts/layout_picture.tcl scripts/layout_picture.py scripts/check_clock_targets.tcl
+	@mkdir -p $(PICTURE_DIR)
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_SHAPES=$(PICTURE_DIR)/shapes.txt \
+	    $(call pnr_script,scripts/layout_picture.tcl,$(PICTURE_DIR)/shapes.log)
+	grep '^picture: ' $(PICTURE_DIR)/shapes.log
+	$(PYTHON) scripts/layout_picture.py $(PICTURE_DIR)/shapes.txt $@ --width $(PICTURE_WIDTH)
 
 picture: doc/layout.png
 
@@ -423,6 +428,43 @@ test-pin-order: $(HANDOFF_DIR)/pin_order.csv
 	        grep -q "^$$expected" $$log || { echo "$$case: no '$$expected' in $$log"; exit 1; }; \
 	        echo "$$case: failed as expected"; \
 	    fi; \
+	done
+
+# Per-region clock reports of the hand-off
+
+.PHONY: clock-reports test-clock-report
+
+CLOCK_REPORT_SPEF ?= $(FINAL_SPEF)
+CLOCK_REPORTS := $(HANDOFF_DIR)/$(TOP).clock_SS.txt $(HANDOFF_DIR)/$(TOP).clock_FF.txt
+CLOCK_REPORT_ENV = FLOW_HOME=$(FLOW_HOME) ODB=$(HANDOFF_ODB) SDC=constraints/$(TOP).func.sdc REPORT_ONLY=1
+
+# The script of check-clock-targets writes the report and judges nothing, one
+# session for each corner.
+$(HANDOFF_DIR)/$(TOP).clock_%.txt: $(HANDOFF_ODB) $(CLOCK_REPORT_SPEF) $(CONSTRAINTS) scripts/check_clock_targets.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	$(CLOCK_REPORT_ENV) SPEF=$(CLOCK_REPORT_SPEF) CORNER=$$(echo $* | tr A-Z a-z) REPORT=$@ \
+	    $(call pnr_script,scripts/check_clock_targets.tcl,$(HANDOFF_WORK)/clock_$*.log)
+	tail -1 $(HANDOFF_WORK)/clock_$*.log
+
+clock-reports: $(CLOCK_REPORTS)
+
+# Each case must stop the report with its own message and leave no report.
+test-clock-report: $(HANDOFF_ODB) $(CLOCK_REPORT_SPEF)
+	@cases=$(HANDOFF_WORK)/clock_cases; mkdir -p $$cases; \
+	for case in tests/cases/clock_report/*.tcl; do \
+	    name=$$(basename $$case .tcl); \
+	    expected=$$(sed -n 's/^# expect: //p' $$case); \
+	    [ -n "$$expected" ] || { echo "$$name: no '# expect:' line"; exit 1; }; \
+	    spef=$(CLOCK_REPORT_SPEF); \
+	    if grep -q '^# spef: missing' $$case; then spef=$$cases/$$name.spef; fi; \
+	    log=$$cases/$$name.log; report=$$cases/$$name.txt; rm -f $$report; \
+	    if $(CLOCK_REPORT_ENV) SPEF=$$spef CORNER=ss REPORT=$$report CHECK_DAMAGE=$$case \
+	        $(PNR_EXE) -exit -no_splash scripts/check_clock_targets.tcl > $$log 2>&1; then \
+	        echo "$$name: the report was made from a bad input"; exit 1; \
+	    fi; \
+	    grep -q "^FAIL $$expected" $$log || { echo "$$name: no 'FAIL $$expected' in $$log"; exit 1; }; \
+	    [ ! -e $$report ] || { echo "$$name: $$report was left behind"; exit 1; }; \
+	    echo "$$name: failed as expected"; \
 	done
 
 # Scan shift and four-state reset simulations
