@@ -370,7 +370,7 @@ clean:
 
 # Hand-off views
 
-.PHONY: handoff test-pin-order
+.PHONY: handoff test-pin-order test-handoff-sdc
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
@@ -378,10 +378,36 @@ HANDOFF_ODB ?= $(FINAL_ODB)
 HANDOFF_GDS ?= $(FINAL_GDS)
 HANDOFF_CHAINS ?= $(FLOW_RESULTS)/chains.txt
 HANDOFF_CORNERS := SS TT FF
-HANDOFF_LAYOUT_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v .pg.v .func.sdc .shift.sdc) $(HANDOFF_WORK)/timing_view.sdc
-HANDOFF_CORNER_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+HANDOFF_MODES := func shift
+# The sign-off's SDC procedures, which the delivered SDCs are resolved from
+HANDOFF_SIGNOFF_PROCS ?= /opt/signoff/sdc.tcl
+HANDOFF_NETLIST_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v .pg.v)
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP).$(mode).sdc)
+HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+HANDOFF_LAYOUT_VIEWS := $(HANDOFF_NETLIST_VIEWS) $(HANDOFF_SDCS)
+HANDOFF_CORNER_VIEWS := $(HANDOFF_LIBS) $(HANDOFF_SPEFS)
+HANDOFF_SCRIPTS := scripts/handoff_views.tcl scripts/handoff_common.tcl
 HANDOFF_ENV = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
-	FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS)
+	HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_SIGNOFF_PROCS=$(HANDOFF_SIGNOFF_PROCS) FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS)
+
+# Checks of the delivered SDCs and Liberty views, in sta and openroad, which
+# time the kit's clock gates with the sign-off's copies of its SEQ libraries
+# (scripts/handoff_gate_libs.py). Each prints its table and fails over its
+# tolerance (ps).
+STA ?= sta
+HANDOFF_CHECK_DIR := $(HANDOFF_WORK)/checks
+HANDOFF_SDC_TOLERANCE ?= 1
+HANDOFF_MODEL_TOLERANCE ?= 2
+HANDOFF_MODEL_CORNERS ?= $(HANDOFF_CORNERS)
+HANDOFF_KIT_SEQ := $(foreach corner,$(HANDOFF_CORNERS),$(foreach vt,L R SL,$(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)VT_$(corner)_nldm_220123.lib))
+HANDOFF_GATE_SEQ := $(patsubst $(KIT_LIB)/%,$(HANDOFF_WORK)/liberty/%,$(HANDOFF_KIT_SEQ))
+HANDOFF_CHECK_SCRIPTS := scripts/handoff_port_slacks.tcl scripts/handoff_common.tcl
+HANDOFF_COMPARE_SDC = FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/handoff_compare_sdc.py --netlist $(HANDOFF_DIR)/$(TOP).v \
+	--spef $(HANDOFF_DIR)/$(TOP)_SS.spef --corner SS --work $(HANDOFF_CHECK_DIR) --gate-libs $(HANDOFF_WORK)/liberty \
+	--tolerance $(HANDOFF_SDC_TOLERANCE) --sta $(STA) --openroad $(OPENROAD)
+HANDOFF_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK_DIR)/sdc_$(mode).txt) \
+	$(foreach corner,$(HANDOFF_MODEL_CORNERS),$(HANDOFF_CHECK_DIR)/model_$(corner).txt)
 
 $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_GDS)
 	@mkdir -p $(@D)
@@ -391,14 +417,40 @@ $(HANDOFF_DIR)/$(TOP).chains.txt: $(HANDOFF_CHAINS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_LAYOUT_VIEWS) &: $(HANDOFF_ODB) $(CONSTRAINTS) scripts/handoff_views.tcl
+$(HANDOFF_NETLIST_VIEWS) &: $(HANDOFF_ODB) $(HANDOFF_SCRIPTS)
 	@mkdir -p $(HANDOFF_WORK)
 	$(HANDOFF_ENV) HANDOFF_STEP=layout $(call pnr_script,scripts/handoff_views.tcl,$(HANDOFF_WORK)/layout.log)
 
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_ODB) $(HANDOFF_SCRIPTS)
+	@mkdir -p $(HANDOFF_WORK)
+	$(HANDOFF_ENV) HANDOFF_STEP=parasitics HANDOFF_CORNER=$* \
+	    $(call pnr_script,scripts/handoff_views.tcl,$(HANDOFF_WORK)/parasitics_$*.log)
+
+# Each mode's SDC in plain SDC, resolved on the written SPEF with every corner
+# loaded: each command of the sign-off's SDC that calls one of its procedures
+# is written as the commands that it made. Two more sessions then read the
+# sign-off's SDC with the procedures and the delivered one alone, and the
+# delivered one must set exactly what the other sets.
+$(HANDOFF_DIR)/$(TOP).%.sdc: $(HANDOFF_ODB) $(HANDOFF_SPEFS) $(CONSTRAINTS) $(HANDOFF_SIGNOFF_PROCS) $(HANDOFF_SCRIPTS)
+	@mkdir -p $(HANDOFF_WORK)
+	$(HANDOFF_ENV) HANDOFF_STEP=constraints HANDOFF_MODE=$* \
+	    $(call pnr_script,scripts/handoff_views.tcl,$(HANDOFF_WORK)/constraints_$*.log)
+	$(HANDOFF_ENV) HANDOFF_STEP=constraints-state HANDOFF_MODE=$* HANDOFF_SDC_FROM=original \
+	    $(call pnr_script,scripts/handoff_views.tcl,$(HANDOFF_WORK)/constraints_$*_original.log)
+	$(HANDOFF_ENV) HANDOFF_STEP=constraints-state HANDOFF_MODE=$* HANDOFF_SDC_FROM=delivered \
+	    $(call pnr_script,scripts/handoff_views.tcl,$(HANDOFF_WORK)/constraints_$*_delivered.log)
+	grep -h '^handoff: $* ' $(HANDOFF_WORK)/constraints_$*.log $(HANDOFF_WORK)/constraints_$*_delivered.log
+
+# The SDC of the Liberty views: the delivered functional one without the input
+# drivers and without the OCV derates on every cell and net
+$(HANDOFF_WORK)/timing_view.sdc $(HANDOFF_WORK)/ocv_derates.sdc &: $(HANDOFF_DIR)/$(TOP).func.sdc $(HANDOFF_SCRIPTS)
+	$(HANDOFF_ENV) HANDOFF_STEP=timing-view $(call pnr_script,scripts/handoff_views.tcl,$(HANDOFF_WORK)/timing_view.log)
+
 # One session for each corner. With several corners loaded, every Liberty
 # view would get the slow corner's clock-to-output.
-$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_ODB) $(HANDOFF_WORK)/timing_view.sdc scripts/handoff_views.tcl
-	$(HANDOFF_ENV) HANDOFF_STEP=$* $(call pnr_script,scripts/handoff_views.tcl,$(HANDOFF_WORK)/$*.log)
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_ODB) $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_WORK)/timing_view.sdc \
+	    $(HANDOFF_WORK)/ocv_derates.sdc $(HANDOFF_SIGNOFF_PROCS) $(HANDOFF_SCRIPTS)
+	$(HANDOFF_ENV) HANDOFF_STEP=model HANDOFF_CORNER=$* $(call pnr_script,scripts/handoff_views.tcl,$(HANDOFF_WORK)/$*.log)
 	grep '^handoff: $* ' $(HANDOFF_WORK)/$*.log
 
 $(HANDOFF_DIR)/pin_order.csv: $(HANDOFF_ODB) scripts/pin_order.tcl
@@ -406,7 +458,7 @@ $(HANDOFF_DIR)/pin_order.csv: $(HANDOFF_ODB) scripts/pin_order.tcl
 	PIN_ORDER_ODB=$(HANDOFF_ODB) PIN_ORDER_CSV=$@ $(call pnr_script,scripts/pin_order.tcl,$(HANDOFF_WORK)/pin_order.log)
 	tail -1 $(HANDOFF_WORK)/pin_order.log
 
-handoff: $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).chains.txt $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_CORNER_VIEWS) $(HANDOFF_DIR)/pin_order.csv
+handoff: $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).chains.txt $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_CORNER_VIEWS) $(HANDOFF_DIR)/pin_order.csv $(HANDOFF_CHECKS)
 	@ls -l $(HANDOFF_DIR)
 
 # The written pin order must pass, and each damaged copy of it must fail with
@@ -430,6 +482,45 @@ test-pin-order: $(HANDOFF_DIR)/pin_order.csv
 	    fi; \
 	done
 
+$(HANDOFF_GATE_SEQ) &: $(HANDOFF_KIT_SEQ) scripts/handoff_gate_libs.py
+	$(PYTHON) scripts/handoff_gate_libs.py --out $(HANDOFF_WORK)/liberty $(HANDOFF_KIT_SEQ)
+
+# Port-to-register and register-to-port slacks at SS of each port group with
+# the delivered SDC alone (sta), against the sign-off's SDC with its
+# procedures (openroad), both on the delivered netlist and SPEF
+$(HANDOFF_CHECK_DIR)/sdc_%.txt: $(HANDOFF_DIR)/$(TOP).%.sdc $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_SS.spef \
+	    $(HANDOFF_GATE_SEQ) $(CONSTRAINTS) $(HANDOFF_SIGNOFF_PROCS) scripts/handoff_compare_sdc.py $(HANDOFF_CHECK_SCRIPTS)
+	$(HANDOFF_COMPARE_SDC) --mode $* --sdc $< --table $@
+
+# One input and one output arc of each port group through the Liberty view,
+# against flat timing on the netlist and SPEF with the view's derates
+$(HANDOFF_CHECK_DIR)/model_%.txt: $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_%.spef \
+	    $(HANDOFF_WORK)/timing_view.sdc $(HANDOFF_GATE_SEQ) scripts/handoff_check_models.py $(HANDOFF_CHECK_SCRIPTS)
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/handoff_check_models.py --corner $* --lib $< --netlist $(HANDOFF_DIR)/$(TOP).v \
+	    --spef $(HANDOFF_DIR)/$(TOP)_$*.spef --timing-view $(HANDOFF_WORK)/timing_view.sdc --work $(HANDOFF_CHECK_DIR) \
+	    --gate-libs $(HANDOFF_WORK)/liberty --tolerance $(HANDOFF_MODEL_TOLERANCE) --sta $(STA) --table $@
+
+# Each case edits a copy of a delivered SDC with its sed script, and the
+# comparison, against the reference slacks of the run above, must fail with
+# the line that the case names.
+test-handoff-sdc: $(HANDOFF_CHECKS)
+	@mkdir -p $(HANDOFF_CHECK_DIR)/cases
+	@for case in tests/cases/handoff/*.sed; do \
+	    name=$$(basename $$case .sed); \
+	    mode=$$(sed -n 's/^# mode: //p' $$case); \
+	    expected=$$(sed -n 's/^# expect: //p' $$case); \
+	    [ -n "$$mode" ] && [ -n "$$expected" ] || { echo "$$name: no '# mode:' or '# expect:' line"; exit 1; }; \
+	    damaged=$(HANDOFF_CHECK_DIR)/cases/$$name.sdc; log=$(HANDOFF_CHECK_DIR)/cases/$$name.log; \
+	    sed -f $$case $(HANDOFF_DIR)/$(TOP).$$mode.sdc > $$damaged; \
+	    ! cmp -s $$damaged $(HANDOFF_DIR)/$(TOP).$$mode.sdc || { echo "$$name: the case changes nothing in the SDC"; exit 1; }; \
+	    if $(HANDOFF_COMPARE_SDC) --mode $$mode --sdc $$damaged --name case_$$name \
+	        --reference $(HANDOFF_CHECK_DIR)/sdc_$${mode}_SS.reference.tsv > $$log 2>&1; then \
+	        echo "$$name: the comparison passed a bad input"; exit 1; \
+	    fi; \
+	    grep -Eq "^$$expected" $$log || { echo "$$name: no line '$$expected' in $$log"; exit 1; }; \
+	    echo "$$name: failed as expected: $$(grep -E "^$$expected" $$log | head -1)"; \
+	done
+
 # Per-region clock reports of the hand-off
 
 .PHONY: clock-reports test-clock-report
@@ -447,6 +538,8 @@ $(HANDOFF_DIR)/$(TOP).clock_%.txt: $(HANDOFF_ODB) $(CLOCK_REPORT_SPEF) $(CONSTRA
 	tail -1 $(HANDOFF_WORK)/clock_$*.log
 
 clock-reports: $(CLOCK_REPORTS)
+
+handoff: $(CLOCK_REPORTS)
 
 # Each case must stop the report with its own message and leave no report.
 test-clock-report: $(HANDOFF_ODB) $(CLOCK_REPORT_SPEF)

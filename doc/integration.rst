@@ -29,29 +29,110 @@ ceibo_iqc.v                   gate netlist without fillers, decaps and taps, for
 ceibo_iqc.pg.v                gate netlist with every cell and the VDD and VSS connections,
                               for LVS at the chip (``write_verilog -include_pwr_gnd``)
 ceibo_iqc_SS.lib, _TT, _FF    one Liberty cell per corner (``write_timing_model``), each
-                              written in a session that has only that corner loaded
+                              written in a session that has only that corner loaded,
+                              without the 5% OCV derate (see the derates below)
 ceibo_iqc_SS.spef, _TT, _FF   parasitics extracted with the platform's RC rules
                               (``extract_parasitics``, ``write_spef``), for flat timing
-ceibo_iqc.func.sdc            functional mode constraints, with the sourced files written
-                              in place
+ceibo_iqc.func.sdc            functional mode constraints in plain SDC: the project's
+                              constraint files written in place, and each port budget
+                              written out with the clock and reference pin that the
+                              sign-off's procedures give on this layout; nothing is sourced
 ceibo_iqc.shift.sdc           scan shift constraints, written the same way
 pin_order.csv                 pin order along the north and south edges (see below)
 ceibo_iqc.chains.txt          the scan chain list of the layout flow, copied
 ============================  ============================================================
 
-The Liberty views are timed in functional mode from the functional SDC with
-its ``set_driving_cell`` line removed. The model would otherwise count the
-port driver's delay (about 25 ps on ASAP7) into every arc from an input,
-and the chip adds its own drivers anyway. The derived SDC is kept as
-``build/handoff/work/timing_view.sdc``, beside the logs. Note that the views
-were written with the SDC's 5% derates in force, and with the 10% derate on
-the SRAMs. To avoid counting the 5% twice, the chip should take the block's
-arcs without a derate of its own (``set_timing_derate`` of 1.0 on the
-instance) or accept the extra margin.
+The sign-off's SDCs take their port budgets from procedures of the sign-off
+command (``at_mean_arrival``), which measure the clock tree of the session's
+layout. The chip's timing tool does not have them, so the delivered SDCs
+hold what they set instead. A session of the router loads the final
+database, the written SPEF and the libraries of SS, TT and FF together, and
+runs the sign-off's SDC command by command. A command that calls a procedure,
+reads a variable or runs other Tcl is written as the SDC commands that it
+made, after a comment that quotes it. Every other command is written as it
+stands, with its comment. Each budget on core_clk, ring_clk and scan_clk thus
+reads, for example, ``set_input_delay -clock core_clk -reference_pin [get_pins
+{...}] -max 400 [get_ports {pt_in_valid pt_in_data[*]}]``. The reference pin
+is the clock pin of the register nearest the mean clock arrival at all three
+corners, and the clocks are propagated (``set_propagated_clock``), as the
+procedures set them. The header of each SDC names the registers, which change
+with every layout. The SDCs keep the sign-off's derates (see below).
+
+``make handoff`` checks both files. Two more router sessions read the
+sign-off's SDC with its procedures and the delivered SDC alone, and
+``write_sdc`` must give the same commands for both (3,829 in func and 3,885
+in shift on the release candidate). Then ``scripts/handoff_compare_sdc.py``
+times each mode at SS on the delivered netlist and SPEF twice: with the
+delivered SDC alone in sta, which has no such procedures, and with the
+sign-off's SDC and its procedures in openroad. It prints the worst setup and
+hold slack of each port group and fails when a port's slack differs by more
+than 1 ps, when a port has a path in one session only, or when a group that
+carries a budget (pass-through in and out, tap port in and out, loopback,
+ring in and out, scan in and out) has no setup path. The tables are kept in
+``build/handoff/work/checks``. On the release candidate the largest
+difference is 0.25 ps, and it comes from the reference pin: the procedures in
+a session of one corner, as at sign-off, pick another register than the
+hand-off, which loads all three. ``make test-handoff-sdc`` edits
+copies of a delivered SDC with the cases in ``tests/cases/handoff/`` (a
+budget line removed, a budget counted from the clock port instead of its
+reference pin), and the comparison must fail on each.
+
+Scan shift holds scan_en, and with it the SE pin of every clock gate, at 1.
+OpenSTA then passes no rising edge through the kit's ICG cells, whose arc
+from CLK to GCLK carries the condition ``(ENA) + (!ENA * SE)``, so the
+registers behind the gates go untimed, while the sign-off times them. The
+shift SDC's budgets count from a register behind a gate, so a chip that times
+shift mode in OpenSTA must take that condition out of its copies of the SEQ
+libraries, or every scan_clk budget times nothing.
+``scripts/handoff_gate_libs.py`` writes such copies (in
+``build/handoff/work/liberty``), and the hand-off's own checks use them.
+
+The Liberty views are timed in functional mode from the delivered functional
+SDC without its ``set_driving_cell`` line and without the four
+``set_timing_derate`` lines of the 5% OCV derate. The model would otherwise
+count the port driver's delay (about 25 ps on ASAP7) into every arc from an
+input, and the chip adds its own drivers and its own OCV derate anyway. The
+cell-delay derate on the SRAMs, which stands in for their missing slow and
+fast views, stays. The derived SDC is kept as
+``build/handoff/work/timing_view.sdc``, beside the logs.
+
+============================  ============================================================
+view                          derates it contains
+============================  ============================================================
+ceibo_iqc.func.sdc,           the sign-off's: 5% OCV on every cell and net (0.95 early,
+ceibo_iqc.shift.sdc           1.05 late), and 10% on the cell delays of the three SRAM
+                              masters (0.90 early, 1.10 late)
+ceibo_iqc_SS.lib, _TT, _FF    no OCV derate. They are written with only the SRAMs'
+                              cell-delay derate in force, and no port arc runs through an
+                              SRAM's delay (every port is registered), so no arc of the
+                              release candidate carries a derate. The second line of each
+                              file and its library comment say which derates were in force
+                              and whether any port arc runs through them.
+ceibo_iqc_SS.spef, _TT, _FF   none (parasitics only)
+============================  ============================================================
+
+The chip therefore applies its own OCV derate to the block's arcs as to any
+other cell's. Views written before this change held the 5% derate in their
+setup and hold arcs, but not in their clock-to-output arcs, which the model
+writer left underated.
+
+``scripts/handoff_check_models.py`` checks each view against flat timing
+(``make handoff`` runs it at SS, TT and FF). One input and one output of each
+port group (pt_in_data[0] and pt_out_data[0], tap_ready and tap_data[0],
+lb_data[0], ring_in_data[0] and ring_out_data[0]; the loopback has no output)
+get a budget of 0 ps against their clock, once on the flat netlist and SPEF
+with the view's own SDC and once through the view in a wrapper with the
+clocks propagated. Setup and hold slack must agree within 2 ps. On the release
+candidate they agree within 1 ps.
 
 The flat netlist and SPEF let the chip time across the block
 (``read_spef -path`` on the instance). ASAP7 has one set of RC rules, so the
 three SPEF files come from the same extraction and differ only by rounding.
+This extraction is the router's own. The sign-off extracts afresh with
+OpenROAD's, and on the release candidate the two give port slacks up to 9 ps
+apart at SS. On the sign-off's SPEF the delivered SDCs reproduce the
+sign-off's port slacks to 0.2 ps in func and 1.1 ps in shift, where the
+sign-off's one-corner choice of the reference register differs most.
 
 Placement
 ---------
@@ -115,7 +196,8 @@ beamformer's output flops. Every picosecond of difference comes out of the
 400 ps port budgets below.
 
 The Liberty views give the block's clock tree delay (min and max clock tree
-path on core_clk), so a chip tree built to them sees the block's insertion.
+path on core_clk), without OCV derate, so a chip tree built to them sees the
+block's insertion once the chip's own derate is applied.
 The figures below come from the signed-off layout of run 006 (see runs/):
 the pass-through arrivals from the project's clock report at SS and FF with
 the 5% derates, and the mean arrival and slacks from the sign-off run (ps):
@@ -141,9 +223,12 @@ Port budgets
 ------------
 
 Budgets on core_clk, ring_clk and scan_clk count from the mean clock arrival
-at the block's registers. Each input is assumed to be driven by a
-BUFx2_ASAP7_75t_L, and each output to see 4 fF. A stronger driver or a
-smaller load is fine, but a weaker driver or a larger load is not.
+at the block's registers. The delivered SDCs count them from the clock pin of
+the register nearest that mean (``-reference_pin``), so a flat timing run
+with them times each budget as the sign-off does. Each input is assumed to be
+driven by a BUFx2_ASAP7_75t_L, and each output to see 4 fF. A stronger
+driver or a smaller load is fine, but a weaker driver or a larger load is
+not.
 
 ===============================  ===========  ===========================================
 ports                            clock        time allowed outside the block
@@ -244,7 +329,8 @@ Not in the hand-off
 -------------------
 
 * Timing views for shift mode. Scan shift at the chip must be timed flat,
-  with the netlist, the SPEF and the shift SDC.
+  with the netlist, the SPEF and the shift SDC, and in OpenSTA with the clock
+  gates' open-gate condition taken off the SEQ libraries (see The hand-off).
 * Path exceptions given with -through or -to. The timing model leaves them
   out, so its arcs to scan_out and the crossing bounds are tighter than the
   SDC's, never looser.

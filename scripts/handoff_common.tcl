@@ -1,0 +1,69 @@
+# Procedures shared by the hand-off scripts (handoff_views.tcl, handoff_port_slacks.tcl)
+
+proc required_env { name } {
+  if { ![info exists ::env($name)] || $::env($name) eq "" } {
+    error "$name is not set"
+  }
+  return $::env($name)
+}
+
+proc read_text { path } {
+  set channel [open $path r]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+proc write_text { path text } {
+  set channel [open $path w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
+# The kit's Liberty files of one corner, in the order the flow reads them
+proc corner_libraries { corner } {
+  set library_dir [required_env FLOW_HOME]/platforms/asap7/lib/NLDM
+  set files {}
+  foreach vt { L R SL } {
+    foreach group [list AO_${vt}VT_${corner}_nldm_211120.lib.gz INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
+      OA_${vt}VT_${corner}_nldm_211120.lib.gz SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz \
+      SEQ_${vt}VT_${corner}_nldm_220123.lib] {
+      lappend files $library_dir/asap7sc7p5t_$group
+    }
+  }
+
+  # The SRAMs have a typical view only, so every corner reads the same one
+  foreach macro { fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128 } {
+    lappend files $library_dir/$macro.lib
+  }
+  return $files
+}
+
+# The commands of an SDC text, one item each: comments and blank lines left
+# out, continued lines joined and runs of blanks made one.
+proc sdc_commands { text } {
+  set commands {}
+  set current ""
+  foreach line [split $text "\n"] {
+    if { $current eq "" && [regexp {^\s*(#|$)} $line] } {
+      continue
+    }
+    if { [string index $line end] eq "\\" } {
+      append current [string range $line 0 end-1] " "
+      continue
+    }
+    append current $line
+    lappend commands [regsub -all {\s+} [string trim $current] " "]
+    set current ""
+  }
+  if { $current ne "" } {
+    error "the SDC text ends in a continued line"
+  }
+  return $commands
+}
+
+# What the timer holds, as write_sdc writes it, one command an item
+proc sdc_state { path } {
+  write_sdc -no_timestamp $path
+  return [sdc_commands [read_text $path]]
+}
