@@ -183,6 +183,34 @@ equivalence-synth: $(SYNTH_NETLIST) $(REFERENCE)
 	INSERTED_OUTPUTS="$(INSERTED_OUTPUTS)" THREADS=$(THREADS) WALL_S=$(EQUIVALENCE_WALL_S) \
 	$(EQUIVALENCE) $(EQ_DIR)/synth $(SYNTH_NETLIST) $(REFERENCE) $(SYNTH_DIR)/stages $(EQ_LIBS)
 
+# Regional gating
+# The bench reads the six gate enables only in its own builds (tb/run.sh), and
+# the sign-off's mutation run cannot, so the mutants that only open a gate are
+# run here as damaged copies of the RTL. The bench must pass on the RTL and
+# fail on each copy with the message that the case names.
+
+.PHONY: test-gating
+GATING_DIR := $(BUILD)/gating
+
+test-gating:
+	@mkdir -p $(GATING_DIR)
+	BENCH_BUILD=$(GATING_DIR)/rtl tb/run.sh > $(GATING_DIR)/rtl.log 2>&1 || { cat $(GATING_DIR)/rtl.log; exit 1; }
+	@for case in tests/cases/gating/*.sed; do \
+	    name=$$(basename $$case .sed); \
+	    file=$$(sed -n 's/^# file: //p' $$case); \
+	    expected=$$(sed -n 's/^# expect: //p' $$case); \
+	    [ -n "$$file" ] && [ -n "$$expected" ] || { echo "$$name: no '# file:' or '# expect:' line"; exit 1; }; \
+	    copy=$(GATING_DIR)/$$name; rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
+	    sed -f $$case $$file > $$copy/$$file; \
+	    ! cmp -s $$file $$copy/$$file || { echo "$$name: the case changes nothing in $$file"; exit 1; }; \
+	    sed "s|^rtl/|$$copy/rtl/|" rtl/files.f > $$copy/files.f; \
+	    if BENCH_BUILD=$$copy/bench BENCH_RTL_FILES=$$copy/files.f tb/run.sh > $$copy/run.log 2>&1; then \
+	        echo "$$name: the bench passed a damaged RTL"; exit 1; \
+	    fi; \
+	    grep -q "$$expected" $$copy/bench/*.log || { echo "$$name: no '$$expected' in $$copy/bench"; exit 1; }; \
+	    echo "$$name: failed as expected"; \
+	done
+
 # Sign-off
 
 signoff-ci:
@@ -352,7 +380,7 @@ check-tools:
 	@echo "tools found"
 
 # What CI runs. Every step runs, and the target fails if any failed.
-CI_STEPS := check-tools signoff-ci synth place check-placement test-check-placement equivalence early \
+CI_STEPS := check-tools signoff-ci test-gating synth place check-placement test-check-placement equivalence early \
 	check-floorplan test-check-floorplan scan-shift test-scan-shift xcheck test-xcheck
 ci:
 	failed=; passed=0; count=0; \

@@ -228,7 +228,9 @@ address  name         bits  function
 
 TAP_ADDR and TAP_DATA reset to 0. A TAP_CMD write while STATUS.tap_busy is 1 is answered busy and changes
 nothing. STATUS.tap_busy is 1 while RUN is 1, while a frame is armed or
-running, during a solve, a stream or the reset clear.
+running, during a solve, a stream or the reset clear, and while a despread
+pass that was under way when a loopback reset aborted its frame completes
+(about 120 ns).
 
 Where requests meet
 -------------------
