@@ -24,6 +24,10 @@ run    commit              stage reached        WNS (ps)  TNS (ps)  hold (ps)  o
 005    6e51d87 + changes   GDS, timing only     +34.0     0         -2.5       n/a       0 b    n/a       n/a
 006    6e51d87 + changes   full sign-off, PASS  +10.9     0         +9.6       6         0      8,026     54,961
 007    eb93660             full sign-off, PASS  +10.9     0         +9.6       6         0      8,026     54,961
+008    c899197 + changes   GDS, timing only     +50.4     0         +8.7       2         0 b    n/a       n/a
+009    4389ca0 + changes   GDS, timing only     +49.5     0         +6.9       3         0 b    n/a       n/a
+010    4389ca0             GDS, clock only      n/a       n/a       n/a        3         0 b    n/a       n/a
+011    aedf383             full sign-off, PASS  +49.5     0         +6.9       3         0      8,042     54,886
 =====  ==================  ===================  ========  ========  =========  ========  =====  ========  ======
 
 a. The global router's own estimate. The run stopped before extraction.
@@ -37,3 +41,10 @@ two tries in its record, and the second try is run 006. The global router of
 run 006 ended with six overflowing gcell edges, which detailed routing
 cleared. Run 007 rebuilt everything from a clean checkout of eb93660, the
 commit that holds run 006's changes, and gave the same figures.
+
+Runs 008 to 011 are the closure of the clock and timing margins, in one
+record (``008_closure.rst``). Runs 008 and 009 were judged with
+``signoff run --only slack,electrical`` and the project's clock check, run
+010 with the clock check alone. Run 009 held the clock balance that commit
+aedf383 made final, and its DEF is the same as run 011's. Run 011 wrote the
+figures in ``signoff.csv`` (``signoff run --record``).
