@@ -531,7 +531,7 @@ $(HANDOFF_CHECK_DIR)/model_%.txt: $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(T
 # Each case edits a copy of a delivered SDC with its sed script, and the
 # comparison, against the reference slacks of the run above, must fail with
 # the line that the case names.
-test-handoff-sdc: $(HANDOFF_CHECKS)
+test-handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK_DIR)/sdc_$(mode).txt)
 	@mkdir -p $(HANDOFF_CHECK_DIR)/cases
 	@for case in tests/cases/handoff/*.sed; do \
 	    name=$$(basename $$case .sed); \
