@@ -60,8 +60,8 @@ with every layout. The SDCs keep the sign-off's derates (see below).
 
 ``make handoff`` checks both files. Two more router sessions read the
 sign-off's SDC with its procedures and the delivered SDC alone, and
-``write_sdc`` must give the same commands for both (3,829 in func and 3,885
-in shift on the release candidate). Then ``scripts/handoff_compare_sdc.py``
+``write_sdc`` must give the same commands for both (3,829 in func in
+run 011). Then ``scripts/handoff_compare_sdc.py``
 times each mode at SS on the delivered netlist and SPEF twice: with the
 delivered SDC alone in sta, which has no such procedures, and with the
 sign-off's SDC and its procedures in openroad. It prints the worst setup and
@@ -69,10 +69,10 @@ hold slack of each port group and fails when a port's slack differs by more
 than 1 ps, when a port has a path in one session only, or when a group that
 carries a budget (pass-through in and out, tap port in and out, loopback,
 ring in and out, scan in and out) has no setup path. The tables are kept in
-``build/handoff/work/checks``. On the release candidate the largest
-difference is 0.25 ps, and it comes from the reference pin: the procedures in
-a session of one corner, as at sign-off, pick another register than the
-hand-off, which loads all three. ``make test-handoff-sdc`` edits
+``build/handoff/work/checks``. In run 011 the largest difference is 0.17 ps
+in func and none in shift. A difference comes from the reference pin: the
+procedures in a session of one corner, as at sign-off, may pick another
+register than the hand-off, which loads all three. ``make test-handoff-sdc`` edits
 copies of a delivered SDC with the cases in ``tests/cases/handoff/`` (a
 budget line removed, a budget counted from the clock port instead of its
 reference pin), and the comparison must fail on each.
@@ -104,8 +104,8 @@ ceibo_iqc.shift.sdc           1.05 late), and 10% on the cell delays of the thre
                               masters (0.90 early, 1.10 late)
 ceibo_iqc_SS.lib, _TT, _FF    no OCV derate. They are written with only the SRAMs'
                               cell-delay derate in force, and no port arc runs through an
-                              SRAM's delay (every port is registered), so no arc of the
-                              release candidate carries a derate. The second line of each
+                              SRAM's delay (every port is registered), so no arc
+                              carries a derate. The second line of each
                               file and its library comment say which derates were in force
                               and whether any port arc runs through them.
 ceibo_iqc_SS.spef, _TT, _FF   none (parasitics only)
@@ -122,14 +122,24 @@ port group (pt_in_data[0] and pt_out_data[0], tap_ready and tap_data[0],
 lb_data[0], ring_in_data[0] and ring_out_data[0]; the loopback has no output)
 get a budget of 0 ps against their clock, once on the flat netlist and SPEF
 with the view's own SDC and once through the view in a wrapper with the
-clocks propagated. Setup and hold slack must agree within 2 ps. On the release
-candidate they agree within 1 ps.
+clocks propagated. Setup and hold slack must agree within 2 ps.
+
+In run 011 every arc agrees within 1 ps but one: the tap_ready setup arc is
+7.1 ps pessimistic at SS (5.0 at TT, 4.7 at FF), so the check fails there.
+The whole difference lies in one OA332x1 cell on that path, whose arcs from
+A1 carry conditions on the side inputs. The router's timer, which writes the
+views, times that arc 7 ps slower than OpenSTA, and the views carry its
+figure. OpenSTA's own model writer was tried on the same netlist and SPEF:
+it gives the inputs exactly, but its output hold arcs are 15 to 34 ps
+optimistic, which would hide hold misses at the chip, so the router's views
+are delivered. The chip sees tap_ready's setup 7 ps tighter than the
+block's sign-off does, which is the safe side.
 
 The flat netlist and SPEF let the chip time across the block
 (``read_spef -path`` on the instance). ASAP7 has one set of RC rules, so the
 three SPEF files come from the same extraction and differ only by rounding.
 This extraction is the router's own. The sign-off extracts afresh with
-OpenROAD's, and on the release candidate the two give port slacks up to 9 ps
+OpenROAD's, and on the layout of run 007 the two gave port slacks up to 9 ps
 apart at SS. On the sign-off's SPEF the delivered SDCs reproduce the
 sign-off's port slacks to 0.2 ps in func and 1.1 ps in shift, where the
 sign-off's one-corner choice of the reference register differs most.
@@ -198,17 +208,18 @@ beamformer's output flops. Every picosecond of difference comes out of the
 The Liberty views give the block's clock tree delay (min and max clock tree
 path on core_clk), without OCV derate, so a chip tree built to them sees the
 block's insertion once the chip's own derate is applied.
-The figures below come from the signed-off layout of run 006 (see runs/):
+The figures below come from the signed-off layout of run 011 (see runs/):
 the pass-through arrivals from the project's clock report at SS and FF with
-the 5% derates, and the mean arrival and slacks from the sign-off run (ps):
+the 5% derates, the mean arrival from the hand-off's constraint step, and the
+slacks from the sign-off run, over both modes (ps):
 
 ======  ========================  ========================  ============  ===========
 corner  core_clk at pass-through  mean core_clk arrival at  worst setup   worst hold
         flops, early to late      all registers             slack         slack
 ======  ========================  ========================  ============  ===========
-SS      261.6 to 309.0            291.7                     +10.9         +30.5
-TT      not reported              211.5                     +107.0        +16.2
-FF      148.5 to 176.7            167.3                     +155.7        +9.6
+SS      268.7 to 316.6            294.7                     +49.5         +28.4
+TT      not reported              212.9                     +133.8        +16.7
+FF      151.8 to 181.1            166.9                     +175.4        +6.9
 ======  ========================  ========================  ============  ===========
 
 The slacks are estimates where paths touch the SRAMs, because their views are
@@ -312,7 +323,7 @@ scan_mode selects scan_clk at the roots of core_clk, lb_clk and ring_clk, and
 scan_en opens every regional clock gate. Both are static in the functional
 SDC (held at 0), so the chip must not toggle them in functional operation.
 There are 16 chains, none crossing a clock domain. Their lengths in
-run 006 are listed here, and ``ceibo_iqc.chains.txt`` gives each flop:
+run 011 are listed here, and ``ceibo_iqc.chains.txt`` gives each flop:
 
 =========  =========  =================
 chains     clock      flops per chain
