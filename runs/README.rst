@@ -28,6 +28,7 @@ run    commit              stage reached        WNS (ps)  TNS (ps)  hold (ps)  o
 009    4389ca0 + changes   GDS, timing only     +49.5     0         +6.9       3         0 b    n/a       n/a
 010    4389ca0             GDS, clock only      n/a       n/a       n/a        3         0 b    n/a       n/a
 011    aedf383             full sign-off, PASS  +49.5     0         +6.9       3         0      8,042     54,886
+012    9b9765a             full sign-off, PASS  +49.5     0         +6.9       3         0      8,042     54,886
 =====  ==================  ===================  ========  ========  =========  ========  =====  ========  ======
 
 a. The global router's own estimate. The run stopped before extraction.
@@ -47,4 +48,6 @@ record (``008_closure.rst``). Runs 008 and 009 were judged with
 ``signoff run --only slack,electrical`` and the project's clock check, run
 010 with the clock check alone. Run 009 held the clock balance that commit
 aedf383 made final, and its DEF is the same as run 011's. Run 011 wrote the
-figures in ``signoff.csv`` (``signoff run --record``).
+figures in ``signoff.csv`` (``signoff run --record``). Run 012 is release
+1.0, rebuilt from a clean checkout of 9b9765a with ``make signoff`` and
+``make handoff``; its DEF is the same as run 011's.
