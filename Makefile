@@ -275,7 +275,7 @@ finish: $(FINAL_DEF) $(FINAL_GDS)
 PICTURE_ODB ?= $(FINAL_ODB)
 PICTURE_WIDTH ?= 900
 PICTURE_DIR := $(BUILD)/picture
-doc/layout.png: $(PICTURE_ODB) scripts/layout_picture.tcl scripts/layout_picture.py scripts/check_clock_targets.tcl
+doc/layout.png: $(PICTURE_ODB) scripts/layout_picture.tcl scripts/layout_picture.py scripts/common.tcl
 	@mkdir -p $(PICTURE_DIR)
 	PICTURE_ODB=$(PICTURE_ODB) PICTURE_SHAPES=$(PICTURE_DIR)/shapes.txt \
 	    $(call pnr_script,scripts/layout_picture.tcl,$(PICTURE_DIR)/shapes.log)
@@ -415,7 +415,7 @@ HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(cor
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
 HANDOFF_LAYOUT_VIEWS := $(HANDOFF_NETLIST_VIEWS) $(HANDOFF_SDCS)
 HANDOFF_CORNER_VIEWS := $(HANDOFF_LIBS) $(HANDOFF_SPEFS)
-HANDOFF_SCRIPTS := scripts/handoff_views.tcl scripts/handoff_common.tcl
+HANDOFF_SCRIPTS := scripts/handoff_views.tcl scripts/common.tcl
 HANDOFF_ENV = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
 	HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_SIGNOFF_PROCS=$(HANDOFF_SIGNOFF_PROCS) FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS)
 
@@ -430,7 +430,7 @@ HANDOFF_MODEL_TOLERANCE ?= 2
 HANDOFF_MODEL_CORNERS ?= $(HANDOFF_CORNERS)
 HANDOFF_KIT_SEQ := $(foreach corner,$(HANDOFF_CORNERS),$(foreach vt,L R SL,$(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)VT_$(corner)_nldm_220123.lib))
 HANDOFF_GATE_SEQ := $(patsubst $(KIT_LIB)/%,$(HANDOFF_WORK)/liberty/%,$(HANDOFF_KIT_SEQ))
-HANDOFF_CHECK_SCRIPTS := scripts/handoff_port_slacks.tcl scripts/handoff_common.tcl
+HANDOFF_CHECK_SCRIPTS := scripts/handoff_port_slacks.tcl scripts/common.tcl
 HANDOFF_COMPARE_SDC = FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/handoff_compare_sdc.py --netlist $(HANDOFF_DIR)/$(TOP).v \
 	--spef $(HANDOFF_DIR)/$(TOP)_SS.spef --corner SS --work $(HANDOFF_CHECK_DIR) --gate-libs $(HANDOFF_WORK)/liberty \
 	--tolerance $(HANDOFF_SDC_TOLERANCE) --sta $(STA) --openroad $(OPENROAD)
@@ -559,7 +559,8 @@ CLOCK_REPORT_ENV = FLOW_HOME=$(FLOW_HOME) ODB=$(HANDOFF_ODB) SDC=constraints/$(T
 
 # The script of check-clock-targets writes the report and judges nothing, one
 # session for each corner.
-$(HANDOFF_DIR)/$(TOP).clock_%.txt: $(HANDOFF_ODB) $(CLOCK_REPORT_SPEF) $(CONSTRAINTS) scripts/check_clock_targets.tcl
+$(HANDOFF_DIR)/$(TOP).clock_%.txt: $(HANDOFF_ODB) $(CLOCK_REPORT_SPEF) $(CONSTRAINTS) scripts/check_clock_targets.tcl \
+	scripts/common.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	$(CLOCK_REPORT_ENV) SPEF=$(CLOCK_REPORT_SPEF) CORNER=$$(echo $* | tr A-Z a-z) REPORT=$@ \
 	    $(call pnr_script,scripts/check_clock_targets.tcl,$(HANDOFF_WORK)/clock_$*.log)

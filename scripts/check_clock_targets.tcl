@@ -11,6 +11,8 @@ set gate_min 120.0
 set gate_max 180.0
 set port_offset_max 30.0
 
+source [file join [file dirname [info script]] common.tcl]
+
 set passed 0
 set failed 0
 proc judge { name ok detail } {
@@ -21,13 +23,6 @@ proc judge { name ok detail } {
     incr ::failed
     puts "FAIL $name $detail"
   }
-}
-
-proc required_env { name } {
-  if { ![info exists ::env($name)] || $::env($name) eq "" } {
-    error "$name is not set"
-  }
-  return $::env($name)
 }
 
 proc arrival { pin_name edge } {
@@ -44,55 +39,6 @@ proc arrival { pin_name edge } {
 
 proc mean { values } {
   return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
-}
-
-# Registers of the core_clk regions: a dict from region to clock pins, with
-# the gates' clock pins beside it
-proc core_clk_sinks { } {
-  set block [ord::get_db_block]
-  set sinks [dict create]
-  set gates [dict create]
-  set pending [list [list [[$block findBTerm core_clk] getNet] ungated]]
-  set visited [dict create]
-  while { [llength $pending] > 0 } {
-    lassign [lindex $pending 0] net region
-    set pending [lrange $pending 1 end]
-    if { [dict exists $visited [$net getName]] } {
-      continue
-    }
-    dict set visited [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if { [$iterm getIoType] ne "INPUT" } {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      set pin [[$iterm getMTerm] getName]
-      if { [$master isBlock] } {
-        dict lappend sinks $region [list "[$inst getName]/$pin" macro]
-        continue
-      }
-      if { [regexp {^(SDF|DFF)} [$master getName]] } {
-        if { $pin eq "CLK" } {
-          dict lappend sinks $region [list "[$inst getName]/$pin" flop]
-        }
-        continue
-      }
-      if { [string match "ICG*" [$master getName]] } {
-        if { $pin eq "CLK" && [regexp {^u_gate_([a-z]+)} [$inst getName] - gate_region] } {
-          dict set gates $gate_region "[$inst getName]/CLK"
-          lappend pending [list [[$inst findITerm GCLK] getNet] $gate_region]
-        }
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if { [$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL" } {
-          lappend pending [list [$output getNet] $region]
-        }
-      }
-    }
-  }
-  return [list $sinks $gates]
 }
 
 # Clock pins of the registers that a port reaches or is reached from
@@ -132,16 +78,9 @@ proc check_clock { } {
     }
   }
 
-  set library_dir [required_env FLOW_HOME]/platforms/asap7/lib/NLDM
   set tag [string toupper $corner]
-  foreach vt { L R SL } {
-    foreach group [list AO_${vt}VT_${tag}_nldm_211120.lib.gz INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz \
-      OA_${vt}VT_${tag}_nldm_211120.lib.gz SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz SEQ_${vt}VT_${tag}_nldm_220123.lib] {
-      read_liberty $library_dir/asap7sc7p5t_$group
-    }
-  }
-  foreach macro { fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128 } {
-    read_liberty $library_dir/$macro.lib
+  foreach library [corner_libraries $tag] {
+    read_liberty $library
   }
   read_db $odb
   read_spef $spef
@@ -176,7 +115,7 @@ proc check_clock { } {
     source $::env(CHECK_DAMAGE)
   }
 
-  lassign [core_clk_sinks] sinks gates
+  lassign [clock_sinks core_clk] sinks gates
   if { [dict size $gates] != 6 } {
     error "found [dict size $gates] regional gates, not 6"
   }
@@ -311,11 +250,6 @@ proc check_clock { } {
   }
   judge "port registers" [expr { [llength $port_misses] == 0 }] \
     "(within $port_offset_max ps of the mean at $corner[expr { [llength $port_misses] ? ", missed: [join $port_misses {, }]" : "" }])"
-}
-
-# The layout picture sources this file for the sink trace alone
-if { [info exists ::clock_sinks_only] } {
-  return
 }
 
 set report_only [expr { [info exists ::env(REPORT_ONLY)] && $::env(REPORT_ONLY) eq "1" }]

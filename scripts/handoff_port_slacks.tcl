@@ -19,7 +19,7 @@
 #   HANDOFF_PINS, HANDOFF_PIN_SLACKS  optional: a file of pin names, one a line, and the
 #                                   output for their worst slacks, written the same way
 
-source [file join [file dirname [info script]] handoff_common.tcl]
+source [file join [file dirname [info script]] common.tcl]
 
 proc main { } {
   set netlist [required_env HANDOFF_NETLIST]

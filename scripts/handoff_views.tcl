@@ -9,7 +9,7 @@
 #   timing-view        the functional SDC for the Liberty views, from the delivered one
 #   model              one corner's Liberty view (HANDOFF_CORNER)
 
-source [file join [file dirname [info script]] handoff_common.tcl]
+source [file join [file dirname [info script]] common.tcl]
 
 # One SDC with the project's own sourced files written in place. Other sourced
 # files (the sign-off's procedures) stay as lines for the constraints step.

@@ -1,8 +1,6 @@
 # Shapes of the final layout for the floorplan picture, in um
 
-# The clock check's procs, core_clk_sinks and required_env among them
-set ::clock_sinks_only 1
-source [file join [file dirname [info script]] check_clock_targets.tcl]
+source [file join [file dirname [info script]] common.tcl]
 
 proc box_um { box } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -12,31 +10,12 @@ proc box_um { box } {
 
 # Flops clocked from a port, through its scan mux and leaf tree
 proc port_flops { port } {
-  set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
-  set seen [dict create]
   set flops {}
-  while { [llength $pending] > 0 } {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if { [dict exists $seen [$net getName]] } {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if { [$iterm getIoType] ne "INPUT" || [[$inst getMaster] isBlock] } {
-        continue
-      }
-      if { [regexp {^(SDF|DFF)} [[$inst getMaster] getName]] } {
-        if { [[$iterm getMTerm] getName] eq "CLK" } {
-          lappend flops $inst
-        }
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if { [$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL" } {
-          lappend pending [$output getNet]
-        }
+  dict for { region entries } [lindex [clock_sinks $port] 0] {
+    foreach entry $entries {
+      lassign $entry pin kind
+      if { $kind eq "flop" } {
+        lappend flops [[ord::get_db_block] findInst [file dirname $pin]]
       }
     }
   }
@@ -89,7 +68,7 @@ proc dump_shapes { } {
   puts $out "core [box_um [$block getCoreArea]]"
 
   # Clock region of every core_clk sink, and the flops of the other two clocks
-  lassign [core_clk_sinks] sinks gates
+  lassign [clock_sinks core_clk] sinks gates
   if { [dict size $gates] != 6 } {
     error "found [dict size $gates] regional gates, not 6"
   }

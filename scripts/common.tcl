@@ -1,4 +1,4 @@
-# Procedures shared by the hand-off scripts (handoff_views.tcl, handoff_port_slacks.tcl)
+# Procedures shared by the project's scripts
 
 proc required_env { name } {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
@@ -66,4 +66,54 @@ proc sdc_commands { text } {
 proc sdc_state { path } {
   write_sdc -no_timestamp $path
   return [sdc_commands [read_text $path]]
+}
+
+# Registers and SRAMs clocked from a clock port, by region: a dict from
+# region to clock pins, with the regional gates' clock pins beside it. Sinks
+# that no regional gate passes are in the region ungated.
+proc clock_sinks { port } {
+  set block [ord::get_db_block]
+  set sinks [dict create]
+  set gates [dict create]
+  set pending [list [list [[$block findBTerm $port] getNet] ungated]]
+  set visited [dict create]
+  while { [llength $pending] > 0 } {
+    lassign [lindex $pending 0] net region
+    set pending [lrange $pending 1 end]
+    if { [dict exists $visited [$net getName]] } {
+      continue
+    }
+    dict set visited [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] ne "INPUT" } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if { [$master isBlock] } {
+        dict lappend sinks $region [list "[$inst getName]/$pin" macro]
+        continue
+      }
+      if { [regexp {^(SDF|DFF)} [$master getName]] } {
+        if { $pin eq "CLK" } {
+          dict lappend sinks $region [list "[$inst getName]/$pin" flop]
+        }
+        continue
+      }
+      if { [string match "ICG*" [$master getName]] } {
+        if { $pin eq "CLK" && [regexp {^u_gate_([a-z]+)} [$inst getName] - gate_region] } {
+          dict set gates $gate_region "[$inst getName]/CLK"
+          lappend pending [list [[$inst findITerm GCLK] getNet] $gate_region]
+        }
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if { [$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL" } {
+          lappend pending [list [$output getNet] $region]
+        }
+      }
+    }
+  }
+  return [list $sinks $gates]
 }
