@@ -521,12 +521,23 @@ $(HANDOFF_CHECK_DIR)/sdc_%.txt: $(HANDOFF_DIR)/$(TOP).%.sdc $(HANDOFF_DIR)/$(TOP
 	$(HANDOFF_COMPARE_SDC) --mode $* --sdc $< --table $@
 
 # One input and one output arc of each port group through the Liberty view,
-# against flat timing on the netlist and SPEF with the view's derates
+# against flat timing on the netlist and SPEF with the view's derates. A miss
+# is open when signoff/pending lists handoff_models, as for the own checks of
+# make signoff, and the log then stands for the table.
 $(HANDOFF_CHECK_DIR)/model_%.txt: $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_%.spef \
 	    $(HANDOFF_WORK)/timing_view.sdc $(HANDOFF_GATE_SEQ) scripts/handoff_check_models.py $(HANDOFF_CHECK_SCRIPTS)
-	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/handoff_check_models.py --corner $* --lib $< --netlist $(HANDOFF_DIR)/$(TOP).v \
+	@log=$(HANDOFF_CHECK_DIR)/model_$*.log; \
+	listed=0; grep -q '^handoff_models[[:space:]]' signoff/pending 2>/dev/null && listed=1; \
+	if FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/handoff_check_models.py --corner $* --lib $< --netlist $(HANDOFF_DIR)/$(TOP).v \
 	    --spef $(HANDOFF_DIR)/$(TOP)_$*.spef --timing-view $(HANDOFF_WORK)/timing_view.sdc --work $(HANDOFF_CHECK_DIR) \
-	    --gate-libs $(HANDOFF_WORK)/liberty --tolerance $(HANDOFF_MODEL_TOLERANCE) --sta $(STA) --table $@
+	    --gate-libs $(HANDOFF_WORK)/liberty --tolerance $(HANDOFF_MODEL_TOLERANCE) --sta $(STA) --table $@ > $$log 2>&1; then \
+	    cat $$log; \
+	    if [ $$listed = 1 ]; then echo "handoff models passed at $*: remove its row from signoff/pending"; exit 1; fi; \
+	else \
+	    cat $$log; \
+	    [ $$listed = 1 ] || exit 1; \
+	    echo "handoff models failed at $*, open in signoff/pending"; cp $$log $@; \
+	fi
 
 # Each case edits a copy of a delivered SDC with its sed script, and the
 # comparison, against the reference slacks of the run above, must fail with
