@@ -13,9 +13,9 @@ synthesize = $(SYNTH_EXE) --run-record $(1)/run.json $(SYNTH_SCRIPT) > $(1)/synt
 	|| { tail -20 $(1)/synth.log; exit 1; }
 
 # Equivalence reference of the RTL, without the scan outputs
-# $(call reference,OUT.v,LIBS)
+# $(call reference,OUT.v,LIBS[,RTL]): the RTL is the design's unless given
 reference = $(SYNTH_EXE) ref --top $(TOP) $(foreach lib,$(2),--lib $(lib)) $(foreach port,$(INSERTED_OUTPUTS),--remove-port $(port)) \
-	$(foreach parameter,$(RTL_PARAMETERS),-G $(parameter)) --findings $(1).found -o $(1) $(RTL)
+	$(foreach parameter,$(RTL_PARAMETERS),-G $(parameter)) --findings $(1).found -o $(1) $(or $(3),$(RTL))
 
 # Place and route, through the stock flow
 PNR_EXE := $(shell command -v laypnr)
