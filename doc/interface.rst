@@ -3,7 +3,12 @@ Ceibo-IQC interface
 
 This is what the neighbours and software see of ``ceibo_iqc``: its ports, the
 register ring, the registers and the order of events where requests meet. The
-function behind it is in the specification (doc/specification.rst).
+function behind it is in the specification, *Ceibo-IQC specification*.
+
+This document describes release 1.1, which adds the clip status (STATUS bit
+10, STATUS_CLEAR bit 10 and CLIP_ADDR at 0x048) to release 1.0. Release 1.0
+lacks it, and there STATUS bit 10 and address 0x048 read 0. Everything else is
+the same in both releases.
 
 Ports
 -----
@@ -198,18 +203,33 @@ address  name           bits  function
 0x040    STATUS         7     overflow: a beat met a full FIFO (sticky)
 0x040    STATUS         8     commit pending (CTRL.COMMIT)
 0x040    STATUS         9     tap busy: a tap command now would be refused
+0x040    STATUS         10    clip: a step in a solve clipped at least one
+                              of the eight fields of a stepped element's new
+                              word (sticky)
 0x041    STATUS_CLEAR   7:5   write 1 to clear the sticky bit, reads 0
+0x041    STATUS_CLEAR   10    write 1 to clear STATUS.clip, reads 0
 0x042    SKIP_COUNT     15:0  skipped solves, saturating at 0xFFFF
 0x043    FRAME_COUNT    15:0  frames completed (solved or skipped), wrapping
 0x044    NOT_STEPPED0   15:0  elements 15..0 not stepped in the last solve
 0x045    NOT_STEPPED1   15:0  elements 31..16
 0x046    NOT_STEPPED2   15:0  elements 47..32
 0x047    NOT_STEPPED3   15:0  elements 63..48
+0x048    CLIP_ADDR      7:0   {band, element} of the last word whose step
+                              clipped; 0 after a core reset
 =======  =============  ====  ===============================================
 
-Status, counters and NOT_STEPPED are cleared by a core reset only. They are
-kept by the units that produce them, so an event is recorded with no register
-access in progress.
+Status, counters, NOT_STEPPED and CLIP_ADDR are cleared by a core reset only.
+They are kept by the units that produce them, so an event is recorded with no
+register access in progress.
+
+What counts as a clip is given in the specification (Solve, step 5). Each clip
+sets STATUS.clip and loads CLIP_ADDR with the word's address. The words of a
+solve are written in element order, so after a solve CLIP_ADDR names the
+highest element that clipped in the last solve with a clip. A solve with no
+clip, a skipped solve and a TAP_CMD write change neither register. A
+STATUS_CLEAR write with bit 10 set clears STATUS.clip and keeps CLIP_ADDR, so
+software can read the address after the clear. A ring or loopback reset keeps
+both.
 
 Tap table access
 ~~~~~~~~~~~~~~~~
@@ -265,6 +285,24 @@ lb_rst_n during a frame                     frame aborted, RUN cleared, the
 core_rst_n during a stream                  stream dropped, tap_valid 0; the
                                             table is cleared and streamed
                                             after the reset
+STATUS_CLEAR of clip and a new clip in      STATUS.clip stays set, CLIP_ADDR
+one core_clk cycle                          takes the new word
+STATUS_CLEAR of clip during a solve         clip cleared, and set again by a
+                                            later word of the solve that
+                                            clips
+STATUS or CLIP_ADDR read during a solve     order free. The read shows the
+                                            words written before it, so
+                                            CLIP_ADDR may still name an
+                                            earlier solve's word. Both are
+                                            final once STATUS.solving is 0
+STATUS.clip and CLIP_ADDR read in two       not taken together: a clip
+accesses during a solve                     between the two reads changes
+                                            CLIP_ADDR
+lb_rst_n or ring_rst_n during a solve       the solve goes on and can set
+                                            clip, and both registers are
+                                            kept
+core_rst_n during a solve                   solve dropped, STATUS.clip and
+                                            CLIP_ADDR read 0 after the reset
 ==========================================  =================================
 
 Resets
