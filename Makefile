@@ -398,13 +398,29 @@ clean:
 
 # Hand-off views
 
-.PHONY: handoff test-pin-order test-handoff-sdc
+.PHONY: handoff test-pin-order test-handoff-sdc test-handoff-spef
 
+# Release 1.0 is the base layout and release 1.1 the clip ECO's
+# (make handoff RELEASE=1.1), each with the run of its own sign-off.
+RELEASE ?= 1.0
+ifeq ($(RELEASE),1.0)
+HANDOFF_VARIANT := base
+HANDOFF_SIGNOFF_NAME := $(TOP)
 HANDOFF_DIR := $(BUILD)/handoff
+else ifeq ($(RELEASE),1.1)
+HANDOFF_VARIANT := clip
+HANDOFF_SIGNOFF_NAME := $(TOP)-clip
+HANDOFF_DIR := $(BUILD)/handoff-clip
+else
+$(error RELEASE must be 1.0 or 1.1, not $(RELEASE))
+endif
+HANDOFF_RESULTS := $(abspath $(FLOW_WORK))/results/asap7/$(TOP)/$(HANDOFF_VARIANT)
 HANDOFF_WORK := $(HANDOFF_DIR)/work
-HANDOFF_ODB ?= $(FINAL_ODB)
-HANDOFF_GDS ?= $(FINAL_GDS)
-HANDOFF_CHAINS ?= $(FLOW_RESULTS)/chains.txt
+HANDOFF_ODB ?= $(HANDOFF_RESULTS)/6_final.odb
+HANDOFF_DEF ?= $(HANDOFF_RESULTS)/6_final.def
+HANDOFF_GDS ?= $(HANDOFF_RESULTS)/6_final.gds
+HANDOFF_CHAINS ?= $(HANDOFF_RESULTS)/chains.txt
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(HANDOFF_SIGNOFF_NAME)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 # The sign-off's SDC procedures, which the delivered SDCs are resolved from
@@ -437,7 +453,8 @@ HANDOFF_COMPARE_SDC = FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/handoff_compare_s
 HANDOFF_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK_DIR)/sdc_$(mode).txt) \
 	$(foreach corner,$(HANDOFF_MODEL_CORNERS),$(HANDOFF_CHECK_DIR)/model_$(corner).txt)
 
-$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_GDS)
+# The GDS is copied once the sign-off run is found to be of this layout
+$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_GDS) $(HANDOFF_DIR)/$(TOP)_SS.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -449,12 +466,20 @@ $(HANDOFF_NETLIST_VIEWS) &: $(HANDOFF_ODB) $(HANDOFF_SCRIPTS)
 	@mkdir -p $(HANDOFF_WORK)
 	$(HANDOFF_ENV) HANDOFF_STEP=layout $(call pnr_script,scripts/handoff_views.tcl,$(HANDOFF_WORK)/layout.log)
 
-$(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_ODB) $(HANDOFF_SCRIPTS)
-	@mkdir -p $(HANDOFF_WORK)
-	$(HANDOFF_ENV) HANDOFF_STEP=parasitics HANDOFF_CORNER=$* \
-	    $(call pnr_script,scripts/handoff_views.tcl,$(HANDOFF_WORK)/parasitics_$*.log)
+# Each corner's SPEF is the one that the sign-off timed: its own extraction of
+# the DEF, written by OpenROAD (extract_parasitics with the platform's RC rules
+# and the sign-off's via resistances). It is taken only from a run whose report
+# gives the DEF and the GDS as they are now and is newer than both, and when its
+# nets and pins are those of the delivered netlist. The check runs at every
+# call, and the copy is rewritten only when the sign-off's file changes.
+HANDOFF_PARASITICS = $(PYTHON) scripts/handoff_parasitics.py --name $(HANDOFF_SIGNOFF_NAME) --def $(HANDOFF_DEF) \
+	--gds $(HANDOFF_GDS) --netlist $(HANDOFF_DIR)/$(TOP).v --top $(TOP)
 
-# Each mode's SDC in plain SDC, resolved on the written SPEF with every corner
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_DIR)/$(TOP).v scripts/handoff_parasitics.py FORCE
+	@mkdir -p $(HANDOFF_WORK)
+	$(HANDOFF_PARASITICS) --signoff $(HANDOFF_SIGNOFF) --corner $* --out $@ --record $(HANDOFF_WORK)/parasitics_$*.txt
+
+# Each mode's SDC in plain SDC, resolved on the delivered SPEF with every corner
 # loaded: each command of the sign-off's SDC that calls one of its procedures
 # is written as the commands that it made. Two more sessions then read the
 # sign-off's SDC with the procedures and the delivered one alone, and the
@@ -560,20 +585,46 @@ test-handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK_DIR)/sdc_$(mod
 	    echo "$$name: failed as expected: $$(grep -E "^$$expected" $$log | head -1)"; \
 	done
 
+# Each case damages a copy of the sign-off run (its report, and a link to its SS
+# parasitics or a changed copy of them), and the SPEF must be refused with the
+# line that the case names. The undamaged copy must be taken.
+test-handoff-spef: $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_DIR)/$(TOP).v
+	@cases=$(HANDOFF_CHECK_DIR)/parasitics_cases; mkdir -p $$cases; \
+	for case in signed tests/cases/handoff/parasitics/*.sh; do \
+	    name=$$(basename $$case .sh); run=$$cases/$$name; log=$$cases/$$name.log; \
+	    rm -rf $$run; mkdir -p $$run/parasitics; \
+	    cp -p $(HANDOFF_SIGNOFF)/report.json $$run/; \
+	    ln -s $(abspath $(HANDOFF_SIGNOFF))/parasitics/SS.spef $$run/parasitics/SS.spef; \
+	    expected=; \
+	    if [ $$name != signed ]; then \
+	        expected=$$(sed -n 's/^# expect: //p' $$case); \
+	        [ -n "$$expected" ] || { echo "$$name: no '# expect:' line"; exit 1; }; \
+	        (cd $$run && LAYOUT_DEF=$(HANDOFF_DEF) bash $(abspath $$case)) || { echo "$$name: the case did not run"; exit 1; }; \
+	    fi; \
+	    if $(HANDOFF_PARASITICS) --signoff $$run --corner SS --out $$run/out.spef --record $$run/record.txt > $$log 2>&1; then \
+	        rm -f $$run/out.spef; \
+	        [ -z "$$expected" ] || { echo "$$name: the SPEF of a bad run was taken"; exit 1; }; \
+	        echo "$$name: taken as expected"; \
+	    else \
+	        [ -n "$$expected" ] || { echo "$$name: the SPEF of the sign-off run was refused"; cat $$log; exit 1; }; \
+	        grep -Eq "^$$expected" $$log || { echo "$$name: no line '$$expected' in $$log"; exit 1; }; \
+	        echo "$$name: refused as expected: $$(grep -E "^$$expected" $$log | head -1)"; \
+	    fi; \
+	done
+
 # Per-region clock reports of the hand-off
 
 .PHONY: clock-reports test-clock-report
 
-CLOCK_REPORT_SPEF ?= $(FINAL_SPEF)
 CLOCK_REPORTS := $(HANDOFF_DIR)/$(TOP).clock_SS.txt $(HANDOFF_DIR)/$(TOP).clock_FF.txt
 CLOCK_REPORT_ENV = FLOW_HOME=$(FLOW_HOME) ODB=$(HANDOFF_ODB) SDC=constraints/$(TOP).func.sdc REPORT_ONLY=1
 
 # The script of check-clock-targets writes the report and judges nothing, one
-# session for each corner.
-$(HANDOFF_DIR)/$(TOP).clock_%.txt: $(HANDOFF_ODB) $(CLOCK_REPORT_SPEF) $(CONSTRAINTS) scripts/check_clock_targets.tcl \
+# session for each corner, on the delivered SPEF of that corner.
+$(HANDOFF_DIR)/$(TOP).clock_%.txt: $(HANDOFF_ODB) $(HANDOFF_DIR)/$(TOP)_%.spef $(CONSTRAINTS) scripts/check_clock_targets.tcl \
 	scripts/common.tcl
 	@mkdir -p $(HANDOFF_WORK)
-	$(CLOCK_REPORT_ENV) SPEF=$(CLOCK_REPORT_SPEF) CORNER=$$(echo $* | tr A-Z a-z) REPORT=$@ \
+	$(CLOCK_REPORT_ENV) SPEF=$(HANDOFF_DIR)/$(TOP)_$*.spef CORNER=$$(echo $* | tr A-Z a-z) REPORT=$@ \
 	    $(call pnr_script,scripts/check_clock_targets.tcl,$(HANDOFF_WORK)/clock_$*.log)
 	tail -1 $(HANDOFF_WORK)/clock_$*.log
 
@@ -582,13 +633,13 @@ clock-reports: $(CLOCK_REPORTS)
 handoff: $(CLOCK_REPORTS)
 
 # Each case must stop the report with its own message and leave no report.
-test-clock-report: $(HANDOFF_ODB) $(CLOCK_REPORT_SPEF)
+test-clock-report: $(HANDOFF_ODB) $(HANDOFF_DIR)/$(TOP)_SS.spef
 	@cases=$(HANDOFF_WORK)/clock_cases; mkdir -p $$cases; \
 	for case in tests/cases/clock_report/*.tcl; do \
 	    name=$$(basename $$case .tcl); \
 	    expected=$$(sed -n 's/^# expect: //p' $$case); \
 	    [ -n "$$expected" ] || { echo "$$name: no '# expect:' line"; exit 1; }; \
-	    spef=$(CLOCK_REPORT_SPEF); \
+	    spef=$(HANDOFF_DIR)/$(TOP)_SS.spef; \
 	    if grep -q '^# spef: missing' $$case; then spef=$$cases/$$name.spef; fi; \
 	    log=$$cases/$$name.log; report=$$cases/$$name.txt; rm -f $$report; \
 	    if $(CLOCK_REPORT_ENV) SPEF=$$spef CORNER=ss REPORT=$$report CHECK_DAMAGE=$$case \

@@ -13,15 +13,25 @@ what the chip needs to place, feed, clock and time the block.
 The hand-off
 ------------
 
-``make handoff`` writes every view from the final routed database into
-``build/handoff``. The views are written by sessions of the router from that
-database, and the GDS and the chain list are copied from the same layout run,
-so all of them describe one layout.
+``make handoff`` writes every view of a release from its final routed
+database. The views are written by sessions of the router from that database.
+The GDS and the chain list are copied from the same layout run, and the SPEF
+from the sign-off run of that layout, so all of them describe one layout.
+Release 1.0 is the default, and ``make handoff RELEASE=1.1`` writes release
+1.1, the clip ECO:
+
+=======  ==============================================  ================================  ======================
+release  layout (in build/flow/results/asap7/ceibo_iqc)  sign-off run                      views
+=======  ==============================================  ================================  ======================
+1.0      ``base/``                                       ``build/signoff/ceibo_iqc``       ``build/handoff``
+1.1      ``clip/``                                       ``build/signoff/ceibo_iqc-clip``  ``build/handoff-clip``
+=======  ==============================================  ================================  ======================
 
 ============================  ============================================================
 file                          content and how it is made
 ============================  ============================================================
-ceibo_iqc.gds                 the final GDS of the layout flow, copied
+ceibo_iqc.gds                 the final GDS of the layout flow, copied once the sign-off
+                              run is found to be of this layout
 ceibo_iqc.lef                 abstract (``write_abstract_lef -bloat_occupied_layers``):
                               the outline, every pin, and M1 to M7 blocked over the block
 ceibo_iqc.v                   gate netlist without fillers, decaps and taps, for timing and
@@ -31,8 +41,8 @@ ceibo_iqc.pg.v                gate netlist with every cell and the VDD and VSS c
 ceibo_iqc_SS.lib, _TT, _FF    one Liberty cell per corner (``write_timing_model``), each
                               written in a session that has only that corner loaded,
                               without the 5% OCV derate (see the derates below)
-ceibo_iqc_SS.spef, _TT, _FF   parasitics extracted with the platform's RC rules
-                              (``extract_parasitics``, ``write_spef``), for flat timing
+ceibo_iqc_SS.spef, _TT, _FF   the sign-off's own extraction of the final DEF, copied from
+                              its run (see below), for flat timing
 ceibo_iqc.func.sdc            functional mode constraints in plain SDC: the project's
                               constraint files written in place, and each port budget
                               written out with the clock and reference pin that the
@@ -46,7 +56,7 @@ The sign-off's SDCs take their port budgets from procedures of the sign-off
 command (``at_mean_arrival``), which measure the clock tree of the session's
 layout. The chip's timing tool does not have them, so the delivered SDCs
 hold what they set instead. A session of the router loads the final
-database, the written SPEF and the libraries of SS, TT and FF together, and
+database, the delivered SPEF and the libraries of SS, TT and FF together, and
 runs the sign-off's SDC command by command. A command that calls a procedure,
 reads a variable or runs other Tcl is written as the SDC commands that it
 made, after a comment that quotes it. Every other command is written as it
@@ -60,8 +70,8 @@ with every layout. The SDCs keep the sign-off's derates (see below).
 
 ``make handoff`` checks both files. Two more router sessions read the
 sign-off's SDC with its procedures and the delivered SDC alone, and
-``write_sdc`` must give the same commands for both (3,829 in func in
-run 011). Then ``scripts/handoff_compare_sdc.py``
+``write_sdc`` must give the same commands for both (3,829 in func on
+release 1.0). Then ``scripts/handoff_compare_sdc.py``
 times each mode at SS on the delivered netlist and SPEF twice: with the
 delivered SDC alone in sta, which has no such procedures, and with the
 sign-off's SDC and its procedures in openroad. It prints the worst setup and
@@ -69,10 +79,10 @@ hold slack of each port group and fails when a port's slack differs by more
 than 1 ps, when a port has a path in one session only, or when a group that
 carries a budget (pass-through in and out, tap port in and out, loopback,
 ring in and out, scan in and out) has no setup path. The tables are kept in
-``build/handoff/work/checks``. In run 011 the largest difference is 0.17 ps
-in func and none in shift. A difference comes from the reference pin: the
-procedures in a session of one corner, as at sign-off, may pick another
-register than the hand-off, which loads all three. ``make test-handoff-sdc`` edits
+``work/checks`` of the views' folder. On release 1.0 the largest difference
+is 0.40 ps in func and none in shift. A difference comes from the reference
+pin: the procedures in a session of one corner, as at sign-off, may pick
+another register than the hand-off, which loads all three. ``make test-handoff-sdc`` edits
 copies of a delivered SDC with the cases in ``tests/cases/handoff/`` (a
 budget line removed, a budget counted from the clock port instead of its
 reference pin), and the comparison must fail on each.
@@ -124,8 +134,9 @@ get a budget of 0 ps against their clock, once on the flat netlist and SPEF
 with the view's own SDC and once through the view in a wrapper with the
 clocks propagated. Setup and hold slack must agree within 2 ps.
 
-In run 011 every arc agrees within 1 ps but one: the tap_ready setup arc is
-7.1 ps pessimistic at SS (5.0 at TT, 4.7 at FF), so the check fails there.
+On release 1.0 every arc agrees within 0.8 ps but one: the tap_ready setup
+arc is 7.0 ps pessimistic at SS (5.1 at TT, 4.7 at FF), so the check fails
+there.
 The whole difference lies in one OA332x1 cell on that path, whose arcs from
 A1 carry conditions on the side inputs. The router's timer, which writes the
 views, times that arc 7 ps slower than OpenSTA, and the views carry its
@@ -136,13 +147,39 @@ are delivered. The chip sees tap_ready's setup 7 ps tighter than the
 block's sign-off does, which is the safe side.
 
 The flat netlist and SPEF let the chip time across the block
-(``read_spef -path`` on the instance). ASAP7 has one set of RC rules, so the
-three SPEF files come from the same extraction and differ only by rounding.
-This extraction is the router's own. The sign-off extracts afresh with
-OpenROAD's, and on the layout of run 007 the two gave port slacks up to 9 ps
-apart at SS. On the sign-off's SPEF the delivered SDCs reproduce the
-sign-off's port slacks to 0.2 ps in func and 1.1 ps in shift, where the
-sign-off's one-corner choice of the reference register differs most.
+(``read_spef -path`` on the instance). The SPEF files are the ones that the
+block was signed off with. The sign-off command extracts the final DEF
+itself in OpenROAD (``extract_parasitics`` with the platform's RC rules and
+the command's own via resistances), writes ``parasitics/SS.spef``,
+``TT.spef`` and ``FF.spef`` into its run folder and times each corner on
+them. ``make handoff`` copies these files and extracts nothing itself. ASAP7
+has one set of RC rules, so the three files are the same.
+``scripts/handoff_parasitics.py`` first checks that the run is of the
+delivered layout, and the hand-off stops when any of these fails:
+
+* the run's ``report.json`` is that of the release's sign-off configuration,
+  with the verdict PASS or OPEN;
+* it gives the final DEF and GDS their current checksums and is newer than
+  both, so a layout that is built again needs a new sign-off run, even when
+  its DEF comes out the same;
+* every net and pin of the SPEF lies on the same net of the delivered
+  netlist, and every net of the netlist that joins two pins or more is in the
+  SPEF (58,535 nets and 217,202 pins on release 1.0).
+
+The source, checksums and counts are noted in ``work/parasitics_SS.txt`` and
+the like. ``make test-handoff-spef`` runs the check on damaged copies of the
+sign-off run (cases in ``tests/cases/handoff/parasitics/``: no report, a
+partial run, another configuration, another DEF, a report older than the
+DEF, a renamed net and a missing net), and it must refuse each of them and
+take the undamaged copy.
+
+Earlier hand-offs delivered the router's own extraction. On the layout of
+run 007 it gave port slacks up to 9 ps apart from the sign-off's, and on
+release 1.0 the worst slack of a port group still moved by up to 6.4 ps (ring
+in, setup in shift). With the sign-off's SPEF, the SDC comparison's
+reference session gives every port group the same worst slack as the
+sign-off's own report, and the delivered SDCs stay within 0.40 ps of that
+report in func and 0.00 ps in shift.
 
 Placement
 ---------

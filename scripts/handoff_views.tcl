@@ -1,8 +1,7 @@
 # Hand-off views of the final layout, one step a session (HANDOFF_STEP):
 #   layout             the abstract and the two netlists
-#   parasitics         one corner's SPEF (HANDOFF_CORNER)
 #   constraints        one mode's delivered SDC in plain SDC (HANDOFF_MODE), resolved
-#                      with every corner's libraries and SPEF loaded
+#                      with every corner's libraries and delivered SPEF loaded
 #   constraints-state  what the sign-off's SDC (HANDOFF_SDC_FROM=original) or the
 #                      delivered one (delivered) sets, as write_sdc writes it; the
 #                      delivered one must set exactly what the original sets
@@ -87,18 +86,6 @@ proc write_layout_views { odb out top } {
   expect_file $out/$top.pg.v
 }
 
-# ASAP7 has one set of RC rules, so every corner's SPEF comes from the same extraction
-proc write_corner_parasitics { odb out top corner } {
-  foreach library [corner_libraries $corner] {
-    read_liberty $library
-  }
-  read_db $odb
-  set rules [required_env FLOW_HOME]/platforms/asap7/rcx_patterns.rules
-  extract_parasitics -ext_model_file $rules
-  write_spef $out/${top}_$corner.spef
-  expect_file $out/${top}_$corner.spef
-}
-
 # The final layout with the libraries and the written SPEF of the given corners
 proc load_corners { odb out top corners } {
   set several [expr { [llength $corners] > 1 }]
@@ -118,7 +105,7 @@ proc load_corners { odb out top corners } {
   foreach corner $corners {
     set spef $out/${top}_$corner.spef
     if { ![file readable $spef] } {
-      error "cannot read $spef, which the parasitics step writes"
+      error "cannot read $spef, which make handoff takes from the sign-off run"
     }
     if { $several } {
       read_spef -corner $corner $spef
@@ -683,9 +670,6 @@ proc main { } {
     layout {
       write_layout_views $odb $out $top
     }
-    parasitics {
-      write_corner_parasitics $odb $out $top [required_env HANDOFF_CORNER]
-    }
     constraints {
       write_constraints $odb $out $work $top [required_env HANDOFF_MODE] [required_env HANDOFF_CORNERS]
     }
@@ -700,7 +684,7 @@ proc main { } {
       write_corner_model $odb $out $work $top [required_env HANDOFF_CORNER]
     }
     default {
-      error "HANDOFF_STEP must be layout, parasitics, constraints, constraints-state, timing-view or model, not $step"
+      error "HANDOFF_STEP must be layout, constraints, constraints-state, timing-view or model, not $step"
     }
   }
 }
