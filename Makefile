@@ -45,7 +45,7 @@ CHECK_LIBS := $(call slow_libs,L) $(call slow_libs,R) $(call slow_libs,SL) $(MAC
 FLOW_WORK := $(BUILD)/flow
 FLOW_RESULTS := $(abspath $(FLOW_WORK))/results/asap7/$(TOP)/base
 FLOW_LOGS := $(abspath $(FLOW_WORK))/logs/asap7/$(TOP)/base
-FLOW_INPUTS := $(sort $(filter-out flow/eco.tcl,$(shell find flow -type f))) $(CONSTRAINTS) tools/tools.mk
+FLOW_INPUTS := $(sort $(filter-out flow/eco.tcl flow/eco_clip.tcl,$(shell find flow -type f))) $(CONSTRAINTS) tools/tools.mk
 PLACE_STAGE ?= 3_5_place_dp
 FLOORPLAN_ODB := $(FLOW_RESULTS)/2_floorplan.odb
 PLACED_ODB := $(FLOW_RESULTS)/$(PLACE_STAGE).odb
@@ -213,8 +213,10 @@ test-gating:
 
 # Sign-off
 
+# Release 1.0's RTL and bench are locked, so their coverage and mutants run in
+# make signoff, and CI runs those of the patched RTL (signoff-ci-clip).
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-ci -j $(THREADS)
 
 early: $(PLACED_DEF) $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early -j $(THREADS)
@@ -286,10 +288,17 @@ picture: doc/layout.png
 
 # Own checks of the final layout
 
-CHECK_DIR := $(BUILD)/checks
-CLOCK_CHECK_ENV = FLOW_HOME=$(FLOW_HOME) ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC=constraints/$(TOP).func.sdc
+# The checks read release 1.0's final layout unless the CHECK_* variables name
+# another (make signoff points them at the ECO's for release 1.1).
+CHECK_DIR ?= $(BUILD)/checks
+CHECK_ODB ?= $(FINAL_ODB)
+CHECK_SPEF ?= $(FINAL_SPEF)
+CHECK_DEF ?= $(FINAL_DEF)
+CHECK_CHAINS ?= $(FLOW_RESULTS)/chains.txt
+CHECK_UTILIZATION_CEILING ?=
+CLOCK_CHECK_ENV = FLOW_HOME=$(FLOW_HOME) ODB=$(CHECK_ODB) SPEF=$(CHECK_SPEF) SDC=constraints/$(TOP).func.sdc
 
-check-clock-targets: $(FINAL_ODB) $(FINAL_SPEF)
+check-clock-targets: $(CHECK_ODB) $(CHECK_SPEF)
 	@mkdir -p $(CHECK_DIR)
 	@status=0; \
 	for corner in ss ff; do \
@@ -301,19 +310,19 @@ check-clock-targets: $(FINAL_ODB) $(FINAL_SPEF)
 	done; \
 	exit $$status
 
-check-gating: $(FINAL_ODB)
+check-gating: $(CHECK_ODB)
 	@mkdir -p $(CHECK_DIR)
-	ODB=$(FINAL_ODB) $(call pnr_script,scripts/check_gating.tcl,$(CHECK_DIR)/check_gating.log)
+	ODB=$(CHECK_ODB) $(call pnr_script,scripts/check_gating.tcl,$(CHECK_DIR)/check_gating.log)
 	tail -1 $(CHECK_DIR)/check_gating.log
 
-check-vt: $(FINAL_ODB)
+check-vt: $(CHECK_ODB)
 	@mkdir -p $(CHECK_DIR)
-	ODB=$(FINAL_ODB) $(call pnr_script,scripts/check_vt.tcl,$(CHECK_DIR)/check_vt.log)
+	ODB=$(CHECK_ODB) $(call pnr_script,scripts/check_vt.tcl,$(CHECK_DIR)/check_vt.log)
 	tail -1 $(CHECK_DIR)/check_vt.log
 
-check-floorplan-final: $(FINAL_DEF)
+check-floorplan-final: $(CHECK_DEF)
 	@mkdir -p $(CHECK_DIR)
-	$(FLOORPLAN_CHECK_ENV) DEF=$(FINAL_DEF) FLOW_CONFIG=flow/config.mk \
+	$(FLOORPLAN_CHECK_ENV) DEF=$(CHECK_DEF) CHAINS=$(CHECK_CHAINS) UTILIZATION_CEILING=$(CHECK_UTILIZATION_CEILING) FLOW_CONFIG=flow/config.mk \
 	    $(OPENROAD) -exit scripts/check_floorplan.tcl > $(CHECK_DIR)/check_floorplan.log 2>&1 \
 	    || { grep '^FAIL' $(CHECK_DIR)/check_floorplan.log; tail -5 $(CHECK_DIR)/check_floorplan.log; exit 1; }
 	tail -1 $(CHECK_DIR)/check_floorplan.log
@@ -352,24 +361,200 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
 
 # The command judges its own items against signoff/pending. Each of our own
 # checks and simulations then runs, and one that fails is open when
-# signoff/pending lists it under its target's name (with underscores), else it
-# fails the target.
+# signoff/pending lists it under its target's name (with underscores, and
+# clip_ ahead for release 1.1), else it fails the target.
 OWN_SIGNOFF := $(OWN_CHECKS) scan-shift xcheck
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
+
+# $(call signoff_release,CONFIG,OUT,KEY_PREFIX,MAKE_VARIABLES)
+define signoff_release
+signoff run $(1) --out $(2) -j $(SIGNOFF_JOBS) || status=1; \
+for check in $(OWN_SIGNOFF); do \
+    key=$(3)$$(echo $$check | tr - _); \
+    listed=0; grep -q "^$$key[[:space:]]" signoff/pending 2>/dev/null && listed=1; \
+    if $(MAKE) --no-print-directory $$check $(4); then \
+        if [ $$listed = 1 ]; then echo "$$check passed: remove its row from signoff/pending"; status=1; fi; \
+    elif [ $$listed = 1 ]; then \
+        echo "$$check failed, open in signoff/pending"; \
+    else \
+        echo "$$check failed"; status=1; \
+    fi; \
+done;
+endef
+
+CLIP_SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)-clip
+# The ECO adds 766 cells net, 0.4 points of utilization on release 1.0's 60.8%,
+# and the floorplan check's ceiling follows by one point.
+CLIP_OWN_CHECK_VARIABLES = CHECK_DIR=$(BUILD)/checks-clip CHECK_ODB=$(CLIP_FINAL_ODB) CHECK_SPEF=$(CLIP_FINAL_SPEF) \
+	CHECK_UTILIZATION_CEILING=62 \
+	CHECK_DEF=$(CLIP_FINAL_DEF) CHECK_CHAINS=$(CLIP_RESULTS)/chains.txt SCAN_NETLIST=$(CLIP_FINAL_NETLIST) \
+	SCAN_CHAINS=$(CLIP_RESULTS)/chains.txt SCAN_DIR=$(BUILD)/scan-clip XCHECK_DESIGN=$(CLIP_DESIGN) \
+	XCHECK_NETLIST=$(CLIP_SYNTH_NETLIST) XCHECK_DIR=$(BUILD)/xcheck-clip
+
+# Both releases: release 1.0 from its frozen sources, then the ECO of release 1.1
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST) $(CLIP_FINAL_DEF) $(CLIP_FINAL_GDS) $(CLIP_SYNTH_NETLIST)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
-	for check in $(OWN_SIGNOFF); do \
-	    key=$$(echo $$check | tr - _); \
-	    listed=0; grep -q "^$$key[[:space:]]" signoff/pending 2>/dev/null && listed=1; \
-	    if $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL_NETLIST); then \
-	        if [ $$listed = 1 ]; then echo "$$check passed: remove its row from signoff/pending"; status=1; fi; \
-	    elif [ $$listed = 1 ]; then \
-	        echo "$$check failed, open in signoff/pending"; \
-	    else \
-	        echo "$$check failed"; status=1; \
-	    fi; \
-	done; \
+	$(call signoff_release,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),,SCAN_NETLIST=$(FINAL_NETLIST)) \
+	$(MAKE) --no-print-directory check-clip-except || status=1; \
+	$(call signoff_release,$(CLIP_SIGNOFF_CONFIG),$(CLIP_SIGNOFF_OUT),clip_,$(CLIP_OWN_CHECK_VARIABLES)) \
 	exit $$status
+
+# Release 1.1 alone, on the ECO's layout
+signoff-clip: $(CLIP_FINAL_DEF) $(CLIP_FINAL_GDS) $(CLIP_SYNTH_NETLIST)
+	status=0; \
+	$(MAKE) --no-print-directory check-clip-except || status=1; \
+	$(call signoff_release,$(CLIP_SIGNOFF_CONFIG),$(CLIP_SIGNOFF_OUT),clip_,$(CLIP_OWN_CHECK_VARIABLES)) \
+	exit $$status
+
+# Release 1.1: the clip status, as a functional ECO on release 1.0
+# The frozen sources stay as they are. The patches in eco/ are applied to a
+# copy of the RTL, the bench, the model and the bench cases under build/clip,
+# which the ECO's synthesis, bench and sign-off read.
+
+.PHONY: clip-sources clip-synth clip-equivalence-synth signoff-ci-clip signoff-clip
+
+CLIP_DIR := $(BUILD)/clip
+CLIP_PATCHES := $(sort $(wildcard eco/*.patch))
+CLIP_CASES := workload settings single saturate
+CLIP_FROZEN_SOURCES := $(sort $(shell find rtl tb model $(addprefix tests/cases/,$(CLIP_CASES)) -type f -not -name '*.pyc'))
+CLIP_DESIGN := $(CLIP_DIR)/design.json
+CLIP_RTL = $(addprefix $(CLIP_DIR)/,$(RTL))
+CLIP_SIGNOFF_CONFIG := signoff/$(TOP)_clip.toml
+
+$(STAMPS)/clip_sources.sha: FORCE
+	$(call content_stamp,$(CLIP_PATCHES) $(CLIP_FROZEN_SOURCES) design.json scripts/patched_design.py,$(CLIP_PATCHES))
+
+$(CLIP_DESIGN): $(STAMPS)/clip_sources.sha
+	rm -rf $(CLIP_DIR)/rtl $(CLIP_DIR)/tb $(CLIP_DIR)/model $(CLIP_DIR)/tests
+	mkdir -p $(CLIP_DIR)/tests/cases
+	cp -r rtl tb model $(CLIP_DIR)/
+	cp -r $(addprefix tests/cases/,$(CLIP_CASES)) $(CLIP_DIR)/tests/cases/
+	for patch in $(CLIP_PATCHES); do \
+	    patch -d $(CLIP_DIR) -p1 -s --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	$(PYTHON) scripts/patched_design.py design.json --prefix $(CLIP_DIR) --out $@
+
+clip-sources: $(CLIP_DESIGN)
+
+CLIP_SYNTH_DIR := $(CLIP_DIR)/synth
+CLIP_SYNTH_NETLIST := $(CLIP_SYNTH_DIR)/$(TOP).v
+
+$(STAMPS)/clip_synth.sha: $(CLIP_DESIGN) FORCE
+	$(call content_stamp,$(CLIP_DESIGN) $(CLIP_RTL) $(CONSTRAINTS) $(SYNTH_TOOL_INPUTS),$(SYNTH_CELL_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE) $(RTL_PARAMETERS) $(SYNTH_EFFORT))
+
+$(CLIP_SYNTH_NETLIST): $(STAMPS)/clip_synth.sha
+	rm -rf $(CLIP_SYNTH_DIR)/stages
+	mkdir -p $(CLIP_SYNTH_DIR)
+	$(SYNTH_ENV) SYNTH_RTL="$(CLIP_RTL)" SYNTH_OUT=$(CLIP_SYNTH_DIR) $(call synthesize,$(CLIP_SYNTH_DIR))
+	grep -h 'FLOW-040' $(CLIP_SYNTH_DIR)/synth.log
+
+clip-synth: $(CLIP_SYNTH_NETLIST)
+
+CLIP_EQ_DIR := $(CLIP_DIR)/eq
+CLIP_REFERENCE := $(CLIP_EQ_DIR)/reference.v
+
+$(CLIP_REFERENCE): $(STAMPS)/clip_synth.sha
+	mkdir -p $(CLIP_EQ_DIR)
+	$(call reference,$@,$(CHECK_LIBS),$(CLIP_RTL)) > $(CLIP_EQ_DIR)/reference.log 2>&1 || { tail -20 $(CLIP_EQ_DIR)/reference.log; exit 1; }
+
+clip-equivalence-synth: $(CLIP_SYNTH_NETLIST) $(CLIP_REFERENCE)
+	INSERTED_OUTPUTS="$(INSERTED_OUTPUTS)" THREADS=$(THREADS) WALL_S=$(EQUIVALENCE_WALL_S) \
+	$(EQUIVALENCE) $(CLIP_EQ_DIR)/synth $(CLIP_SYNTH_NETLIST) $(CLIP_REFERENCE) $(CLIP_SYNTH_DIR)/stages $(EQ_LIBS)
+
+signoff-ci-clip: $(CLIP_DESIGN)
+	signoff run $(CLIP_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci-clip -j $(THREADS)
+
+# A clear that meets a clip in one core_clk cycle cannot be lined up from the
+# ports, so the copy's bench aims one from inside dut in its own build
+# (+test=clipmeet). It must pass on the patched RTL and fail on each damaged
+# copy under tests/cases/clip with the message that the case names. The copy's
+# tb/run.sh runs from the copy, so its folders are given as absolute paths.
+.PHONY: test-clip-probe
+CLIP_PROBE_DIR := $(abspath $(CLIP_DIR)/probe)
+
+test-clip-probe: $(CLIP_DESIGN)
+	@mkdir -p $(CLIP_PROBE_DIR)
+	BENCH_BUILD=$(CLIP_PROBE_DIR)/rtl BENCH_THREADS=$(THREADS) $(CLIP_DIR)/tb/run.sh +test=clipmeet > $(CLIP_PROBE_DIR)/rtl.log 2>&1 \
+	    || { cat $(CLIP_PROBE_DIR)/rtl.log; exit 1; }
+	@cat $(CLIP_PROBE_DIR)/rtl.log
+	@for case in tests/cases/clip/*.sed; do \
+	    name=$$(basename $$case .sed); \
+	    file=$$(sed -n 's/^# file: //p' $$case); \
+	    expected=$$(sed -n 's/^# expect: //p' $$case); \
+	    [ -n "$$file" ] && [ -n "$$expected" ] || { echo "$$name: no '# file:' or '# expect:' line"; exit 1; }; \
+	    copy=$(CLIP_PROBE_DIR)/$$name; rm -rf $$copy; mkdir -p $$copy; cp -r $(CLIP_DIR)/rtl $$copy/; \
+	    sed -f $$case $(CLIP_DIR)/$$file > $$copy/$$file; \
+	    ! cmp -s $(CLIP_DIR)/$$file $$copy/$$file || { echo "$$name: the case changes nothing in $$file"; exit 1; }; \
+	    sed "s|^rtl/|$$copy/rtl/|" $(CLIP_DIR)/rtl/files.f > $$copy/files.f; \
+	    if BENCH_BUILD=$$copy/bench BENCH_RTL_FILES=$$copy/files.f BENCH_THREADS=$(THREADS) \
+	        $(CLIP_DIR)/tb/run.sh +test=clipmeet > $$copy/run.log 2>&1; then \
+	        echo "$$name: the bench passed a damaged RTL"; exit 1; \
+	    fi; \
+	    grep -q "$$expected" $$copy/bench/*.log || { echo "$$name: no '$$expected' in $$copy/bench"; exit 1; }; \
+	    echo "$$name: failed as expected"; \
+	done
+
+# The ECO stage on release 1.0's final database. The register list is the
+# change's plan: the answer register's bits that read CLIP_ADDR and STATUS.clip.
+# A register left out of it shows as a failed proof of the ECO's netlist.
+CLIP_RESULTS := $(abspath $(FLOW_WORK))/results/asap7/$(TOP)/clip
+CLIP_LOGS := $(abspath $(FLOW_WORK))/logs/asap7/$(TOP)/clip
+CLIP_CHANGED_REGISTERS := $(foreach bit,0 1 2 3 4 5 6 7 10,u_regs.ring_rdata[$(bit)])
+CLIP_EDITS := $(CLIP_RESULTS)/eco_edits.tcl
+CLIP_ECO_SCRIPT := flow/eco_clip.tcl
+CLIP_ECO_ODB := $(CLIP_RESULTS)/6_1_fill.odb
+CLIP_FINAL_ODB := $(CLIP_RESULTS)/6_final.odb
+CLIP_FINAL_DEF := $(CLIP_RESULTS)/6_final.def
+CLIP_FINAL_NETLIST := $(CLIP_RESULTS)/6_final.v
+CLIP_FINAL_SPEF := $(CLIP_RESULTS)/6_final.spef
+CLIP_FINAL_GDS := $(CLIP_RESULTS)/6_final.gds
+CLIP_CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
+# Repair aims 45 ps past zero on placement estimates, which read the copied
+# read multiplexer 19 ps faster than the sign-off's extraction (run 013).
+CLIP_ECO_SETUP_MARGIN ?= 45
+CLIP_ECO_OPTIONS = ECO_SETUP_MARGIN=$(CLIP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+
+.PHONY: clip-eco clip-finish
+
+CLIP_EXCEPT := signoff/$(TOP)_clip.except.toml
+
+# The plan: the cones to copy, the gates that the change leaves dead, and the
+# frozen check's exceptions, which must equal the committed ones.
+$(CLIP_EDITS) $(CLIP_RESULTS)/frozen_except.toml &: $(SYNTH_NETLIST) $(CLIP_SYNTH_NETLIST) $(FINAL_NETLIST) scripts/eco_cones.py
+	mkdir -p $(CLIP_RESULTS)
+	$(PYTHON) scripts/eco_cones.py --frozen $(SYNTH_NETLIST) --patched $(CLIP_SYNTH_NETLIST) --lef $(CLIP_CELL_LEFS) \
+	    --changed $(CLIP_CHANGED_REGISTERS) --layout $(FINAL_NETLIST) --tcl $(CLIP_EDITS) \
+	    --except-toml $(CLIP_RESULTS)/frozen_except.toml --report $(CLIP_RESULTS)/eco_cones.txt
+
+.PHONY: clip-except check-clip-except
+clip-except: $(CLIP_RESULTS)/frozen_except.toml
+	cp $< $(CLIP_EXCEPT)
+
+check-clip-except: $(CLIP_RESULTS)/frozen_except.toml
+	cmp -s $< $(CLIP_EXCEPT) || { echo "$(CLIP_EXCEPT) differs from the ECO's plan: make clip-except"; exit 1; }
+
+$(STAMPS)/clip_eco.sha: $(FINAL_ODB) $(CLIP_EDITS) FORCE
+	$(call content_stamp,$(FINAL_ODB) $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/chains.txt $(CLIP_EDITS) $(CLIP_ECO_SCRIPT) $(FLOW_INPUTS),$(CLIP_ECO_OPTIONS))
+
+$(CLIP_ECO_ODB): $(STAMPS)/clip_eco.sha
+	rm -f $(CLIP_RESULTS)/6_* $(CLIP_RESULTS)/chains.txt
+	cp $(FINAL_ODB) $(CLIP_RESULTS)/6_0_start.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(CLIP_RESULTS)/6_0_start.sdc
+	$(CLIP_ECO_OPTIONS) ECO_START_CHAINS=$(FLOW_RESULTS)/chains.txt \
+	    $(ORFS) $(ORFS_KEEP_SYNTH) FLOW_VARIANT=clip run RUN_SCRIPT=$(abspath $(CLIP_ECO_SCRIPT)) RUN_LOG_NAME_STEM=6_0_eco > /dev/null \
+	    || { tail -20 $(CLIP_LOGS)/6_0_eco.log; exit 1; }
+	grep -q '^eco: wrote .*6_1_fill.odb' $(CLIP_LOGS)/6_0_eco.log || { tail -20 $(CLIP_LOGS)/6_0_eco.log; exit 1; }
+	grep '^eco: ' $(CLIP_LOGS)/6_0_eco.log
+	cp $(CLIP_RESULTS)/6_0_start.sdc $(CLIP_RESULTS)/6_1_fill.sdc
+
+clip-eco: $(CLIP_ECO_ODB)
+
+# Finishing writes the ECO's database, DEF, netlist and SPEF, and merges its GDS.
+$(CLIP_FINAL_ODB) $(CLIP_FINAL_DEF) $(CLIP_FINAL_NETLIST) $(CLIP_FINAL_SPEF) $(CLIP_FINAL_GDS) &: $(CLIP_ECO_ODB)
+	cp $(CLIP_RESULTS)/6_1_fill.sdc $(CLIP_RESULTS)/6_final.sdc
+	$(ORFS) $(ORFS_KEEP_SYNTH) FLOW_VARIANT=clip do-6_report do-gds > $(CLIP_LOGS)/6_finish.log 2>&1 \
+	    || { tail -20 $(CLIP_LOGS)/6_finish.log; exit 1; }
+
+clip-finish: $(CLIP_FINAL_DEF) $(CLIP_FINAL_GDS)
 
 # The machine's tools, which no package provides
 check-tools:
@@ -381,7 +566,8 @@ check-tools:
 
 # What CI runs. Every step runs, and the target fails if any failed.
 CI_STEPS := check-tools signoff-ci test-gating synth place check-placement test-check-placement equivalence early \
-	check-floorplan test-check-floorplan scan-shift test-scan-shift xcheck test-xcheck
+	check-floorplan test-check-floorplan scan-shift test-scan-shift xcheck test-xcheck \
+	signoff-ci-clip test-clip-probe clip-synth clip-equivalence-synth
 ci:
 	failed=; passed=0; count=0; \
 	for step in $(CI_STEPS); do \
@@ -686,14 +872,16 @@ test-scan-shift: $(SCAN_NETLIST)
 
 XCHECK_DIR := $(BUILD)/xcheck
 XCHECK_SEEDS ?= 1 2 3
-XCHECK = $(PYTHON) tests/xcheck/run_xcheck.py $(SIM_MODEL_ARGS) --out $(XCHECK_DIR)
+XCHECK_DESIGN ?= design.json
+XCHECK_NETLIST ?= $(SYNTH_NETLIST)
+XCHECK = $(PYTHON) tests/xcheck/run_xcheck.py $(SIM_MODEL_ARGS) --design $(XCHECK_DESIGN) --out $(XCHECK_DIR)
 
 # The RTL and the synthesized netlist start from unknown state, and the RTL
 # once more from random state for each seed.
-xcheck: $(SYNTH_NETLIST)
+xcheck: $(XCHECK_NETLIST)
 	status=0; \
 	$(XCHECK) || status=1; \
-	$(XCHECK) --netlist $(SYNTH_NETLIST) || status=1; \
+	$(XCHECK) --netlist $(XCHECK_NETLIST) || status=1; \
 	for seed in $(XCHECK_SEEDS); do \
 	    SIM_SEED=$$seed SIM_RANDOM_START=$(TOP) $(XCHECK) --name random$$seed || status=1; \
 	done; \

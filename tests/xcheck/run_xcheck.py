@@ -31,6 +31,8 @@ def read_plusargs(case: pathlib.Path) -> list[str]:
 def main() -> int:
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", type=pathlib.Path, help="a gate netlist to run instead of the RTL")
+    parser.add_argument("--design", type=pathlib.Path, default=pathlib.Path("design.json"),
+                        help="design description that lists the RTL, from the project root")
     parser.add_argument("--kit-models", type=pathlib.Path, required=True, help="the kit's verilog/stdcell folder")
     parser.add_argument("--macro-models", type=pathlib.Path, nargs="+", default=[])
     parser.add_argument("--simulator", required=True,
@@ -49,7 +51,7 @@ def main() -> int:
     if args.netlist:
         design = [args.netlist.resolve()]
     else:
-        design = [(ROOT / path).resolve() for path in json.loads((ROOT / "design.json").read_text())["files"]]
+        design = [(ROOT / path).resolve() for path in json.loads((ROOT / args.design).read_text())["files"]]
     for path in [*design, *args.macro_models]:
         if not path.is_file():
             print(f"xcheck: missing {path}")
