@@ -272,17 +272,27 @@ $(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_GDS) &: $(ECO_O
 
 finish: $(FINAL_DEF) $(FINAL_GDS)
 
-# Floorplan picture for the documents, without the signal routing. The router
-# dumps the shapes with the cells' clock regions, and KLayout draws them.
-PICTURE_ODB ?= $(FINAL_ODB)
+# Floorplan picture for the documents, of release 1.1's layout without the
+# signal routing, with the cells that its ECO added marked. The router dumps
+# the shapes with the cells' clock regions, and KLayout draws them.
+PICTURE_ODB ?= $(abspath $(FLOW_WORK))/results/asap7/$(TOP)/clip/6_final.odb
+PICTURE_START_DEF ?= $(FINAL_DEF)
 PICTURE_WIDTH ?= 900
 PICTURE_DIR := $(BUILD)/picture
-doc/layout.png: $(PICTURE_ODB) scripts/layout_picture.tcl scripts/layout_picture.py scripts/common.tcl
+def_components = awk '/^COMPONENTS/,/^END COMPONENTS/' $(1) | awk '$$1 == "-" { print $$2 }' | sort
+
+$(PICTURE_DIR)/marked.txt: $(PICTURE_ODB) $(PICTURE_START_DEF)
+	@mkdir -p $(@D)
+	comm -13 <($(call def_components,$(PICTURE_START_DEF))) <($(call def_components,$(dir $(PICTURE_ODB))6_final.def)) \
+	    | { grep -v '^FILLER' || true; } > $@
+
+doc/layout.png: $(PICTURE_ODB) $(PICTURE_DIR)/marked.txt scripts/layout_picture.tcl scripts/layout_picture.py scripts/common.tcl
 	@mkdir -p $(PICTURE_DIR)
-	PICTURE_ODB=$(PICTURE_ODB) PICTURE_SHAPES=$(PICTURE_DIR)/shapes.txt \
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_SHAPES=$(PICTURE_DIR)/shapes.txt PICTURE_MARKED=$(PICTURE_DIR)/marked.txt \
 	    $(call pnr_script,scripts/layout_picture.tcl,$(PICTURE_DIR)/shapes.log)
 	grep '^picture: ' $(PICTURE_DIR)/shapes.log
-	$(PYTHON) scripts/layout_picture.py $(PICTURE_DIR)/shapes.txt $@ --width $(PICTURE_WIDTH)
+	$(PYTHON) scripts/layout_picture.py $(PICTURE_DIR)/shapes.txt $@ --width $(PICTURE_WIDTH) \
+	    --marked-label "release 1.1 ECO cells"
 
 picture: doc/layout.png
 
@@ -296,7 +306,9 @@ CHECK_SPEF ?= $(FINAL_SPEF)
 CHECK_DEF ?= $(FINAL_DEF)
 CHECK_CHAINS ?= $(FLOW_RESULTS)/chains.txt
 CHECK_UTILIZATION_CEILING ?=
-CLOCK_CHECK_ENV = FLOW_HOME=$(FLOW_HOME) ODB=$(CHECK_ODB) SPEF=$(CHECK_SPEF) SDC=constraints/$(TOP).func.sdc
+CHECK_LISTED_CELLS ?=
+CLOCK_CHECK_ENV = FLOW_HOME=$(FLOW_HOME) ODB=$(CHECK_ODB) SPEF=$(CHECK_SPEF) SDC=constraints/$(TOP).func.sdc \
+	LISTED_CELLS=$(CHECK_LISTED_CELLS)
 
 check-clock-targets: $(CHECK_ODB) $(CHECK_SPEF)
 	@mkdir -p $(CHECK_DIR)
@@ -385,13 +397,13 @@ CLIP_SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)-clip
 # The ECO adds 766 cells net, 0.4 points of utilization on release 1.0's 60.8%,
 # and the floorplan check's ceiling follows by one point.
 CLIP_OWN_CHECK_VARIABLES = CHECK_DIR=$(BUILD)/checks-clip CHECK_ODB=$(CLIP_FINAL_ODB) CHECK_SPEF=$(CLIP_FINAL_SPEF) \
-	CHECK_UTILIZATION_CEILING=62 \
+	CHECK_UTILIZATION_CEILING=62 CHECK_LISTED_CELLS=$(PICTURE_DIR)/marked.txt \
 	CHECK_DEF=$(CLIP_FINAL_DEF) CHECK_CHAINS=$(CLIP_RESULTS)/chains.txt SCAN_NETLIST=$(CLIP_FINAL_NETLIST) \
 	SCAN_CHAINS=$(CLIP_RESULTS)/chains.txt SCAN_DIR=$(BUILD)/scan-clip XCHECK_DESIGN=$(CLIP_DESIGN) \
 	XCHECK_NETLIST=$(CLIP_SYNTH_NETLIST) XCHECK_DIR=$(BUILD)/xcheck-clip
 
 # Both releases: release 1.0 from its frozen sources, then the ECO of release 1.1
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST) $(CLIP_FINAL_DEF) $(CLIP_FINAL_GDS) $(CLIP_SYNTH_NETLIST)
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST) $(CLIP_FINAL_DEF) $(CLIP_FINAL_GDS) $(CLIP_SYNTH_NETLIST) $(PICTURE_DIR)/marked.txt
 	status=0; \
 	$(call signoff_release,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),,SCAN_NETLIST=$(FINAL_NETLIST)) \
 	$(MAKE) --no-print-directory check-clip-except || status=1; \
@@ -399,7 +411,7 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST) $(CLIP_FINAL_DEF) $(CLIP_FIN
 	exit $$status
 
 # Release 1.1 alone, on the ECO's layout
-signoff-clip: $(CLIP_FINAL_DEF) $(CLIP_FINAL_GDS) $(CLIP_SYNTH_NETLIST)
+signoff-clip: $(CLIP_FINAL_DEF) $(CLIP_FINAL_GDS) $(CLIP_SYNTH_NETLIST) $(PICTURE_DIR)/marked.txt
 	status=0; \
 	$(MAKE) --no-print-directory check-clip-except || status=1; \
 	$(call signoff_release,$(CLIP_SIGNOFF_CONFIG),$(CLIP_SIGNOFF_OUT),clip_,$(CLIP_OWN_CHECK_VARIABLES)) \
@@ -434,6 +446,12 @@ $(CLIP_DESIGN): $(STAMPS)/clip_sources.sha
 	$(PYTHON) scripts/patched_design.py design.json --prefix $(CLIP_DIR) --out $@
 
 clip-sources: $(CLIP_DESIGN)
+
+# Each release's bench cases against its own generator and model
+.PHONY: check-cases
+check-cases: $(CLIP_DESIGN)
+	$(PYTHON) model/make_cases.py --check
+	cd $(CLIP_DIR) && $(PYTHON) model/make_cases.py --check
 
 CLIP_SYNTH_DIR := $(CLIP_DIR)/synth
 CLIP_SYNTH_NETLIST := $(CLIP_SYNTH_DIR)/$(TOP).v
@@ -567,7 +585,7 @@ check-tools:
 # What CI runs. Every step runs, and the target fails if any failed.
 CI_STEPS := check-tools signoff-ci test-gating synth place check-placement test-check-placement equivalence early \
 	check-floorplan test-check-floorplan scan-shift test-scan-shift xcheck test-xcheck \
-	signoff-ci-clip test-clip-probe clip-synth clip-equivalence-synth
+	check-cases signoff-ci-clip test-clip-probe clip-synth clip-equivalence-synth
 ci:
 	failed=; passed=0; count=0; \
 	for step in $(CI_STEPS); do \

@@ -205,6 +205,32 @@ proc check_clock { } {
   set passthru_high [tcl::mathfunc::max {*}$passthru_late]
   puts $report [format "pass-through flops: early %.1f, late %.1f" $passthru_low $passthru_high]
 
+  # Flops of a list, such as those that an ECO added, one instance a line
+  if { [info exists ::env(LISTED_CELLS)] && $::env(LISTED_CELLS) ne "" } {
+    set listing [open $::env(LISTED_CELLS)]
+    set names [split [read -nonewline $listing] "\n"]
+    close $listing
+    set listed_early {}
+    set listed_late {}
+    foreach name $names {
+      set inst [[ord::get_db_block] findInst $name]
+      if { $inst eq "NULL" } {
+        error "listed cell $name is not in the layout"
+      }
+      if { [$inst findITerm CLK] eq "NULL" } {
+        continue
+      }
+      set pin_name "[get_full_name [sta::db_inst_to_sta $inst]]/CLK"
+      lappend listed_early [arrival $pin_name min]
+      lappend listed_late [arrival $pin_name max]
+    }
+    if { [llength $listed_late] == 0 } {
+      error "no flop among the [llength $names] listed cells"
+    }
+    puts $report [format "listed flops: %d, early %.1f, late %.1f" [llength $listed_late] \
+      [tcl::mathfunc::min {*}$listed_early] [tcl::mathfunc::max {*}$listed_late]]
+  }
+
   # Port registers against the mean late arrival
   puts $report ""
   puts $report [format "%-18s %6s %8s %8s %8s %10s" "port group" flops late_min late_max mean worst_offset]

@@ -38,6 +38,7 @@ PIN_GROUPS = [
 TEXT = 0x202020
 MACRO_EDGE = 0x303030
 TRUNK = 0x000000
+MARKED = 0xD4001C
 
 OVERSAMPLING = 2
 
@@ -46,7 +47,7 @@ CHARACTER_WIDTH = 0.85
 
 
 def parse_shapes(path):
-    shapes = {"cell": [], "macro": [], "gate": [], "trunk_cell": [], "trunk_wire": [], "pin": []}
+    shapes = {"cell": [], "marked": [], "macro": [], "gate": [], "trunk_cell": [], "trunk_wire": [], "pin": []}
     source = None
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -142,7 +143,7 @@ class Picture:
         view.save_image_with_options(path, width, height, 0, OVERSAMPLING, 0, area, False)
 
 
-def draw(shapes, source, path, width):
+def draw(shapes, source, path, width, marked_label):
     die = shapes["die"]
     picture = Picture()
 
@@ -150,6 +151,7 @@ def draw(shapes, source, path, width):
     die_layer = picture.layer(0xFFFFFF, 0x000000, 2, hollow=True)
     core_layer = picture.layer(0xFFFFFF, 0xA0A0A0, 1, hollow=True)
     region_layers = {name: picture.layer(color) for name, color in REGIONS}
+    marked_layer = picture.layer(MARKED)
     macro_layer = picture.layer(0xFFFFFF, MACRO_EDGE, 2)
     pin_layers = [picture.layer(color) for _, _, color, _, _ in PIN_GROUPS]
     wire_layer = picture.layer(TRUNK, TRUNK, 2)
@@ -165,6 +167,8 @@ def draw(shapes, source, path, width):
         if region not in region_layers:
             sys.exit(f"cell in unknown region {region}")
         picture.box(region_layers[region], box)
+    for _, box in shapes["marked"]:
+        picture.box(marked_layer, box)
 
     # SRAMs with their instance and master names along the long side
     for (name, master), box in shapes["macro"]:
@@ -249,6 +253,9 @@ def draw(shapes, source, path, width):
     for name, label in OTHER_CLOCKS.items():
         picture.box(region_layers[name], db.DBox(column, row, column + 2.6, row + 2.6))
         column += 3.4 + picture.text(text_layer, label, column + 3.4, row + 1.3, size, valign="center") + 3.0
+    if shapes["marked"]:
+        picture.box(marked_layer, db.DBox(column, row, column + 2.6, row + 2.6))
+        picture.text(text_layer, marked_label, column + 3.4, row + 1.3, size, valign="center")
 
     row -= 5.0
     column = die.left + 30.0
@@ -299,9 +306,10 @@ def main():
     parser.add_argument("shapes", help="shape list written by scripts/layout_picture.tcl")
     parser.add_argument("picture", help="PNG to write")
     parser.add_argument("--width", type=int, default=900, help="picture width in pixels")
+    parser.add_argument("--marked-label", default="marked cells", help="legend of the marked cells")
     arguments = parser.parse_args()
     shapes, source = parse_shapes(arguments.shapes)
-    draw(shapes, source, arguments.picture, arguments.width)
+    draw(shapes, source, arguments.picture, arguments.width, arguments.marked_label)
     mark_generator(arguments.picture, source)
     print(f"picture: wrote {arguments.picture}")
 

@@ -67,6 +67,16 @@ proc dump_shapes { } {
   puts $out "die [box_um [$block getDieArea]]"
   puts $out "core [box_um [$block getCoreArea]]"
 
+  # Cells to mark, such as those that an ECO added, one name a line
+  set marked [dict create]
+  if { [info exists ::env(PICTURE_MARKED)] && $::env(PICTURE_MARKED) ne "" } {
+    set listing [open $::env(PICTURE_MARKED)]
+    foreach name [split [read -nonewline $listing] "\n"] {
+      dict set marked $name 1
+    }
+    close $listing
+  }
+
   # Clock region of every core_clk sink, and the flops of the other two clocks
   lassign [clock_sinks core_clk] sinks gates
   if { [dict size $gates] != 6 } {
@@ -140,6 +150,13 @@ proc dump_shapes { } {
     }
     dict incr counts $region
     puts $out "cell $region [box_um [$inst getBBox]]"
+    if { [dict exists $marked [$inst getName]] } {
+      puts $out "marked [box_um [$inst getBBox]]"
+      dict unset marked [$inst getName]
+    }
+  }
+  if { [dict size $marked] > 0 } {
+    error "[dict size $marked] marked cells are not in the layout, such as [lindex [dict keys $marked] 0]"
   }
 
   # Trunk from the core_clk port to the six gates, with its routed wires
