@@ -185,3 +185,63 @@ Findings
      - COMMIT: the frame set is loaded only when COMMIT is set, which then
        clears.
      - ``test=settings``
+
+Release 1.1
+-----------
+
+The plan of release 1.1, the clip status added as a functional ECO on the
+signed-off layout of release 1.0, was reviewed in the same way. Its five
+findings were fixed in the plan before the change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Every bench case ends with a masked STATUS read that expects bit 10
+       at 0, and every case clips at least one tap, so one set of cases
+       fails one of the two releases.
+     - high
+     - The cases and the model stay locked for release 1.0. Release 1.1's
+       cases come from the patched model and generator, as a patch applied
+       to a copy.
+     - ``make check-cases`` (each set against its own generator); the
+       release 1.1 bench runs on the copy's cases
+   * - E2
+     - A new flop off a chain fails the floorplan check and the scan shift
+       simulation.
+     - high
+     - The ECO stitches the new flops into a core_clk chain and writes its
+       own chain list, which the hand-off delivers.
+     - the floorplan check and the scan shift through every chain on the
+       ECO's layout (``make signoff``)
+   * - E3
+     - CI cannot reach the ECO's netlist, so the patched RTL would get no
+       coverage or mutants in CI.
+     - medium
+     - CI runs the patched RTL's bench, coverage and mutants and proves its
+       synthesized netlist equal to it. The ECO's final netlist is proved by
+       the sign-off's equivalence checks.
+     - ``make signoff-ci-clip``, ``make clip-equivalence-synth``; equiv and
+       rtl of the release 1.1 sign-off
+   * - E4
+     - A clear that meets a clip in one core_clk cycle cannot be lined up
+       or judged from the ports, because the ring is asynchronous.
+     - medium
+     - The project's own probe build lines up the clear pulse with a clip
+       event inside the block and checks that clip stays set.
+     - ``make test-clip-probe`` (``test=clipmeet``, and a damaged copy in
+       which the clear wins)
+   * - E5
+     - With no repair before the incremental route, the repair would need a
+       second route after fill.
+     - medium
+     - Design, setup and hold are repaired in both modes on the placed ECO,
+       with the cells of release 1.0 held, and one incremental route
+       follows.
+     - the ECO stage (``flow/eco_clip.tcl``), run 014

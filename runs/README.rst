@@ -29,11 +29,16 @@ run    commit              stage reached        WNS (ps)  TNS (ps)  hold (ps)  o
 010    4389ca0             GDS, clock only      n/a       n/a       n/a        3         0 b    n/a       n/a
 011    aedf383             full sign-off, PASS  +49.5     0         +6.9       3         0      8,042     54,886
 012    9b9765a             full sign-off, PASS  +49.5     0         +6.9       3         0      8,042     54,886
+013    1bd5b9a + changes   ECO, timing only     +15.9     0         +6.8       n/a       0 c    n/a       n/a
+014    1bd5b9a             ECO, full sign-off   +33.9     0         +6.8       n/a       0      8,111     55,652
+015    1bd5b9a + changes   ECO, timing only     +22.6     0         +6.8       n/a       0 c    n/a       n/a
 =====  ==================  ===================  ========  ========  =========  ========  =====  ========  ======
 
 a. The global router's own estimate. The run stopped before extraction.
 
 b. The router's count only. The DRC deck did not run.
+
+c. The router's count after the ECO's incremental route. The DRC deck did not run.
 
 Each run took the flow and checks of its commit plus the changes that its
 record and the ones before it describe. Run 006 also held an RTL change to
@@ -51,3 +56,11 @@ aedf383 made final, and its DEF is the same as run 011's. Run 011 wrote the
 figures in ``signoff.csv`` (``signoff run --record``). Run 012 is release
 1.0, rebuilt from a clean checkout of 9b9765a with ``make signoff`` and
 ``make handoff``; its DEF is the same as run 011's.
+
+Runs 013 to 015 are release 1.1's functional ECO on release 1.0's final
+database (``013_clip_eco.rst``), which has no global route of its own, so
+overflow does not apply. Run 014 is the layout of release 1.1, judged with
+the whole sign-off of its configuration (``signoff/ceibo_iqc_clip.toml``).
+Its first full run failed only the record check, which had no row for the
+configuration yet, and the next run of the same layout wrote that row
+(``signoff run --record``).
