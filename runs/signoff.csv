@@ -13,3 +13,17 @@ ceibo_iqc,setup_slack_ns,0.049523
 ceibo_iqc,synth_cells,45775
 ceibo_iqc,timed_endpoints,38834
 ceibo_iqc,wire_length_um,335275
+ceibo_iqc-clip,bench_frame_cycles,18429
+ceibo_iqc-clip,cell_area_um2,8110.99
+ceibo_iqc-clip,core_area_um2,17759.1
+ceibo_iqc-clip,die_area_um2,18347.9
+ceibo_iqc-clip,excepted_endpoints,242
+ceibo_iqc-clip,exceptions,17
+ceibo_iqc-clip,hold_slack_ns,0.00681
+ceibo_iqc-clip,max_delays_ns,0.889
+ceibo_iqc-clip,period_ns,0.889
+ceibo_iqc-clip,power_mw,53.6219
+ceibo_iqc-clip,setup_slack_ns,0.033934
+ceibo_iqc-clip,synth_cells,46124
+ceibo_iqc-clip,timed_endpoints,38874
+ceibo_iqc-clip,wire_length_um,342634
