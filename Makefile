@@ -189,27 +189,39 @@ equivalence-synth: $(SYNTH_NETLIST) $(REFERENCE)
 # run here as damaged copies of the RTL. The bench must pass on the RTL and
 # fail on each copy with the message that the case names.
 
-.PHONY: test-gating
-GATING_DIR := $(BUILD)/gating
+.PHONY: test-gating test-gating-clip
+GATING_DIR := $(abspath $(BUILD)/gating)
 
-test-gating:
-	@mkdir -p $(GATING_DIR)
-	BENCH_BUILD=$(GATING_DIR)/rtl tb/run.sh > $(GATING_DIR)/rtl.log 2>&1 || { cat $(GATING_DIR)/rtl.log; exit 1; }
+# $(1): the sources' folder (rtl/, tb/), $(2): the work folder, absolute, since
+# the bench's tb/run.sh runs from its own sources' folder
+define gating_cases
+	@mkdir -p $(2)
+	BENCH_BUILD=$(2)/rtl BENCH_THREADS=$(THREADS) $(1)/tb/run.sh > $(2)/rtl.log 2>&1 || { cat $(2)/rtl.log; exit 1; }
 	@for case in tests/cases/gating/*.sed; do \
 	    name=$$(basename $$case .sed); \
 	    file=$$(sed -n 's/^# file: //p' $$case); \
 	    expected=$$(sed -n 's/^# expect: //p' $$case); \
 	    [ -n "$$file" ] && [ -n "$$expected" ] || { echo "$$name: no '# file:' or '# expect:' line"; exit 1; }; \
-	    copy=$(GATING_DIR)/$$name; rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
-	    sed -f $$case $$file > $$copy/$$file; \
-	    ! cmp -s $$file $$copy/$$file || { echo "$$name: the case changes nothing in $$file"; exit 1; }; \
-	    sed "s|^rtl/|$$copy/rtl/|" rtl/files.f > $$copy/files.f; \
-	    if BENCH_BUILD=$$copy/bench BENCH_RTL_FILES=$$copy/files.f tb/run.sh > $$copy/run.log 2>&1; then \
+	    copy=$(2)/$$name; rm -rf $$copy; mkdir -p $$copy; cp -r $(1)/rtl $$copy/; \
+	    sed -f $$case $(1)/$$file > $$copy/$$file; \
+	    ! cmp -s $(1)/$$file $$copy/$$file || { echo "$$name: the case changes nothing in $$file"; exit 1; }; \
+	    sed "s|^rtl/|$$copy/rtl/|" $(1)/rtl/files.f > $$copy/files.f; \
+	    if BENCH_BUILD=$$copy/bench BENCH_RTL_FILES=$$copy/files.f BENCH_THREADS=$(THREADS) \
+	        $(1)/tb/run.sh > $$copy/run.log 2>&1; then \
 	        echo "$$name: the bench passed a damaged RTL"; exit 1; \
 	    fi; \
 	    grep -q "$$expected" $$copy/bench/*.log || { echo "$$name: no '$$expected' in $$copy/bench"; exit 1; }; \
 	    echo "$$name: failed as expected"; \
 	done
+endef
+
+test-gating:
+	$(call gating_cases,.,$(GATING_DIR))
+
+# The same four damaged copies of release 1.1's patched RTL, run by its
+# patched bench, whose draw leaves the same four mutants
+test-gating-clip: $(CLIP_DESIGN)
+	$(call gating_cases,$(CLIP_DIR),$(abspath $(CLIP_DIR)/gating))
 
 # Sign-off
 
@@ -585,7 +597,7 @@ check-tools:
 # What CI runs. Every step runs, and the target fails if any failed.
 CI_STEPS := check-tools signoff-ci test-gating synth place check-placement test-check-placement equivalence early \
 	check-floorplan test-check-floorplan scan-shift test-scan-shift xcheck test-xcheck \
-	check-cases signoff-ci-clip test-clip-probe clip-synth clip-equivalence-synth
+	check-cases signoff-ci-clip test-clip-probe test-gating-clip clip-synth clip-equivalence-synth
 ci:
 	failed=; passed=0; count=0; \
 	for step in $(CI_STEPS); do \
