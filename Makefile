@@ -191,37 +191,58 @@ equivalence-synth: $(SYNTH_NETLIST) $(REFERENCE)
 
 .PHONY: test-gating test-gating-clip
 GATING_DIR := $(abspath $(BUILD)/gating)
+# The bench on the RTL and on each damaged copy build and run side by side,
+# each with this many threads
+COPY_THREADS ?= 3
 
-# $(1): the sources' folder (rtl/, tb/), $(2): the work folder, absolute, since
-# the bench's tb/run.sh runs from its own sources' folder
-define gating_cases
-	@mkdir -p $(2)
-	BENCH_BUILD=$(2)/rtl BENCH_THREADS=$(THREADS) $(1)/tb/run.sh > $(2)/rtl.log 2>&1 || { cat $(2)/rtl.log; exit 1; }
-	@for case in tests/cases/gating/*.sed; do \
+# $(call damaged_copies,SOURCES,WORK,CASES,PLUSARGS)
+# SOURCES: the folder with rtl/ and tb/; WORK: the work folder, absolute, since
+# the bench's tb/run.sh runs from its own sources' folder; CASES: the folder of
+# sed cases; PLUSARGS: the bench's runs, empty for all of them. Every copy is
+# made first, then the bench runs on the RTL and on every copy at once; it
+# must pass on the RTL and fail on each copy with the message that the case
+# names.
+define damaged_copies
+	@rm -rf $(2); mkdir -p $(2)
+	@for case in $(3)/*.sed; do \
 	    name=$$(basename $$case .sed); \
 	    file=$$(sed -n 's/^# file: //p' $$case); \
 	    expected=$$(sed -n 's/^# expect: //p' $$case); \
 	    [ -n "$$file" ] && [ -n "$$expected" ] || { echo "$$name: no '# file:' or '# expect:' line"; exit 1; }; \
-	    copy=$(2)/$$name; rm -rf $$copy; mkdir -p $$copy; cp -r $(1)/rtl $$copy/; \
+	    copy=$(2)/$$name; mkdir -p $$copy; cp -r $(1)/rtl $$copy/; \
 	    sed -f $$case $(1)/$$file > $$copy/$$file; \
 	    ! cmp -s $(1)/$$file $$copy/$$file || { echo "$$name: the case changes nothing in $$file"; exit 1; }; \
 	    sed "s|^rtl/|$$copy/rtl/|" $(1)/rtl/files.f > $$copy/files.f; \
-	    if BENCH_BUILD=$$copy/bench BENCH_RTL_FILES=$$copy/files.f BENCH_THREADS=$(THREADS) \
-	        $(1)/tb/run.sh > $$copy/run.log 2>&1; then \
-	        echo "$$name: the bench passed a damaged RTL"; exit 1; \
-	    fi; \
-	    grep -q "$$expected" $$copy/bench/*.log || { echo "$$name: no '$$expected' in $$copy/bench"; exit 1; }; \
-	    echo "$$name: failed as expected"; \
 	done
+	@( if BENCH_BUILD=$(2)/rtl BENCH_THREADS=$(COPY_THREADS) $(1)/tb/run.sh $(4) > $(2)/rtl.log 2>&1; \
+	    then echo 0; else echo 1; fi > $(2)/rtl.status ) & \
+	for case in $(3)/*.sed; do \
+	    copy=$(2)/$$(basename $$case .sed); \
+	    ( BENCH_BUILD=$$copy/bench BENCH_RTL_FILES=$$copy/files.f BENCH_THREADS=$(COPY_THREADS) \
+	        $(1)/tb/run.sh $(4) > $$copy/run.log 2>&1 && echo 0 || echo 1; ) > $$copy/status & \
+	done; \
+	wait; \
+	status=0; \
+	if [ "$$(cat $(2)/rtl.status 2>/dev/null || true)" = 0 ]; then cat $(2)/rtl.log; else cat $(2)/rtl.log; echo "the bench failed on the RTL"; status=1; fi; \
+	for case in $(3)/*.sed; do \
+	    name=$$(basename $$case .sed); copy=$(2)/$$name; \
+	    expected=$$(sed -n 's/^# expect: //p' $$case); \
+	    result=$$(cat $$copy/status 2>/dev/null || true); \
+	    if [ -z "$$result" ]; then echo "$$name: the bench did not run"; status=1; \
+	    elif [ "$$result" = 0 ]; then echo "$$name: the bench passed a damaged RTL"; status=1; \
+	    elif ! grep -q "$$expected" $$copy/bench/*.log 2>/dev/null; then echo "$$name: no '$$expected' in $$copy/bench"; status=1; \
+	    else echo "$$name: failed as expected"; fi; \
+	done; \
+	exit $$status
 endef
 
 test-gating:
-	$(call gating_cases,.,$(GATING_DIR))
+	$(call damaged_copies,.,$(GATING_DIR),tests/cases/gating,)
 
 # The same four damaged copies of release 1.1's patched RTL, run by its
 # patched bench, whose draw leaves the same four mutants
 test-gating-clip: $(CLIP_DESIGN)
-	$(call gating_cases,$(CLIP_DIR),$(abspath $(CLIP_DIR)/gating))
+	$(call damaged_copies,$(CLIP_DIR),$(abspath $(CLIP_DIR)/gating),tests/cases/gating,)
 
 # Sign-off
 
@@ -502,26 +523,7 @@ signoff-ci-clip: $(CLIP_DESIGN)
 CLIP_PROBE_DIR := $(abspath $(CLIP_DIR)/probe)
 
 test-clip-probe: $(CLIP_DESIGN)
-	@mkdir -p $(CLIP_PROBE_DIR)
-	BENCH_BUILD=$(CLIP_PROBE_DIR)/rtl BENCH_THREADS=$(THREADS) $(CLIP_DIR)/tb/run.sh +test=clipmeet > $(CLIP_PROBE_DIR)/rtl.log 2>&1 \
-	    || { cat $(CLIP_PROBE_DIR)/rtl.log; exit 1; }
-	@cat $(CLIP_PROBE_DIR)/rtl.log
-	@for case in tests/cases/clip/*.sed; do \
-	    name=$$(basename $$case .sed); \
-	    file=$$(sed -n 's/^# file: //p' $$case); \
-	    expected=$$(sed -n 's/^# expect: //p' $$case); \
-	    [ -n "$$file" ] && [ -n "$$expected" ] || { echo "$$name: no '# file:' or '# expect:' line"; exit 1; }; \
-	    copy=$(CLIP_PROBE_DIR)/$$name; rm -rf $$copy; mkdir -p $$copy; cp -r $(CLIP_DIR)/rtl $$copy/; \
-	    sed -f $$case $(CLIP_DIR)/$$file > $$copy/$$file; \
-	    ! cmp -s $(CLIP_DIR)/$$file $$copy/$$file || { echo "$$name: the case changes nothing in $$file"; exit 1; }; \
-	    sed "s|^rtl/|$$copy/rtl/|" $(CLIP_DIR)/rtl/files.f > $$copy/files.f; \
-	    if BENCH_BUILD=$$copy/bench BENCH_RTL_FILES=$$copy/files.f BENCH_THREADS=$(THREADS) \
-	        $(CLIP_DIR)/tb/run.sh +test=clipmeet > $$copy/run.log 2>&1; then \
-	        echo "$$name: the bench passed a damaged RTL"; exit 1; \
-	    fi; \
-	    grep -q "$$expected" $$copy/bench/*.log || { echo "$$name: no '$$expected' in $$copy/bench"; exit 1; }; \
-	    echo "$$name: failed as expected"; \
-	done
+	$(call damaged_copies,$(CLIP_DIR),$(CLIP_PROBE_DIR),tests/cases/clip,+test=clipmeet)
 
 # The ECO stage on release 1.0's final database. The register list is the
 # change's plan: the answer register's bits that read CLIP_ADDR and STATUS.clip.
