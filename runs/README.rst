@@ -32,6 +32,7 @@ run    commit              stage reached        WNS (ps)  TNS (ps)  hold (ps)  o
 013    1bd5b9a + changes   ECO, timing only     +15.9     0         +6.8       n/a       0 c    n/a       n/a
 014    1bd5b9a             ECO, full sign-off   +33.9     0         +6.8       n/a       0      8,111     55,652
 015    1bd5b9a + changes   ECO, timing only     +22.6     0         +6.8       n/a       0 c    n/a       n/a
+016    3ce93e5             ECO, full sign-off   +33.9     0         +6.8       n/a       0      8,111     55,652
 =====  ==================  ===================  ========  ========  =========  ========  =====  ========  ======
 
 a. The global router's own estimate. The run stopped before extraction.
@@ -64,3 +65,9 @@ the whole sign-off of its configuration (``signoff/ceibo_iqc_clip.toml``).
 Its first full run failed only the record check, which had no row for the
 configuration yet, and the next run of the same layout wrote that row
 (``signoff run --record``).
+
+Run 016 is release 1.1, rebuilt with release 1.0 from a clean checkout of
+3ce93e5 with ``make signoff``, both hand-offs and the bad cases of the
+checks that need the final layout (``016_release_1_1.rst``). Both sign-offs
+passed, and its DEFs are the same as runs 011 and 014, so its row repeats
+run 014's figures; release 1.0's are run 012's.
