@@ -214,20 +214,24 @@ define damaged_copies
 	    ! cmp -s $(1)/$$file $$copy/$$file || { echo "$$name: the case changes nothing in $$file"; exit 1; }; \
 	    sed "s|^rtl/|$$copy/rtl/|" $(1)/rtl/files.f > $$copy/files.f; \
 	done
-	@( if BENCH_BUILD=$(2)/rtl BENCH_THREADS=$(COPY_THREADS) $(1)/tb/run.sh $(4) > $(2)/rtl.log 2>&1; \
-	    then echo 0; else echo 1; fi > $(2)/rtl.status ) & \
+	@# bench BUILD FILE_LIST LOG_STEM; an empty file list is the sources' own
+	@bench() { \
+	    if BENCH_BUILD=$$1 BENCH_RTL_FILES=$$2 BENCH_THREADS=$(COPY_THREADS) $(1)/tb/run.sh $(4) > $$3.log 2>&1; \
+	    then echo 0; else echo 1; fi > $$3.status; \
+	}; \
+	bench $(2)/rtl "" $(2)/rtl & \
 	for case in $(3)/*.sed; do \
 	    copy=$(2)/$$(basename $$case .sed); \
-	    ( BENCH_BUILD=$$copy/bench BENCH_RTL_FILES=$$copy/files.f BENCH_THREADS=$(COPY_THREADS) \
-	        $(1)/tb/run.sh $(4) > $$copy/run.log 2>&1 && echo 0 || echo 1; ) > $$copy/status & \
+	    bench $$copy/bench $$copy/files.f $$copy/run & \
 	done; \
 	wait; \
 	status=0; \
-	if [ "$$(cat $(2)/rtl.status 2>/dev/null || true)" = 0 ]; then cat $(2)/rtl.log; else cat $(2)/rtl.log; echo "the bench failed on the RTL"; status=1; fi; \
+	cat $(2)/rtl.log; \
+	[ "$$(cat $(2)/rtl.status 2>/dev/null || true)" = 0 ] || { echo "the bench failed on the RTL"; status=1; }; \
 	for case in $(3)/*.sed; do \
 	    name=$$(basename $$case .sed); copy=$(2)/$$name; \
 	    expected=$$(sed -n 's/^# expect: //p' $$case); \
-	    result=$$(cat $$copy/status 2>/dev/null || true); \
+	    result=$$(cat $$copy/run.status 2>/dev/null || true); \
 	    if [ -z "$$result" ]; then echo "$$name: the bench did not run"; status=1; \
 	    elif [ "$$result" = 0 ]; then echo "$$name: the bench passed a damaged RTL"; status=1; \
 	    elif ! grep -q "$$expected" $$copy/bench/*.log 2>/dev/null; then echo "$$name: no '$$expected' in $$copy/bench"; status=1; \
