@@ -8,8 +8,8 @@ e6ea4bc3...):
 
 * the patched RTL (``eco/rtl.patch``) is synthesized with release 1.0's
   script and settings. Its 9,112 registers are release 1.0's 9,102 with the
-  same names and ten new ones, and eqcheck proves the netlist equal to the
-  patched RTL;
+  same names and ten new ones, and the equivalence checker proves the
+  netlist equal to the patched RTL;
 * ``scripts/eco_cones.py`` writes the plan. The cones of the ten new
   registers and of the nine answer bits that change (``ring_rdata`` bits 0 to
   7 and 10) hold 1,005 gates of the patched netlist on 818 leaf nets of the
@@ -118,8 +118,8 @@ the 252 dead gates and the ten new sinks as its exceptions
 Each is inside its goal from the plan (at most 1,075, exactly 252, 0, 0 and
 at most 2,500). Equivalence of the final netlist passed against the patched
 synthesis (9,112 registers) and against the patched RTL (9,094 registers
-proved, the rest by random runs, as for release 1.0), and eqcheck proved it
-equal to the patched RTL too. The own checks passed on run 014's layout:
+proved, the rest by random runs, as for release 1.0), and the equivalence
+checker proved it equal to the patched RTL too. The own checks passed on run 014's layout:
 clock targets at SS and FF, gating, SLVT, the floorplan check with the ECO's
 chain list (75 of 75) and the scan shift through all 16 chains.
 
