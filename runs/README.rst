@@ -70,4 +70,7 @@ Run 016 is release 1.1, rebuilt with release 1.0 from a clean checkout of
 3ce93e5 with ``make signoff``, both hand-offs and the bad cases of the
 checks that need the final layout (``016_release_1_1.rst``). Both sign-offs
 passed, and its DEFs are the same as runs 011 and 014, so its row repeats
-run 014's figures; release 1.0's are run 012's.
+run 014's figures; release 1.0's are run 012's. Before it, the same
+``make signoff`` in a working copy of aa8cf26 with the testbench
+patch not yet committed gave the same two DEFs and SIGNOFF PASS for both; it
+decided nothing that run 016 does not show, so it has no row of its own.
