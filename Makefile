@@ -9,18 +9,46 @@ SHELL := /bin/bash
 
 TOP := ceibo_iqc
 BUILD := build
-STAMPS := $(BUILD)/stamps
 PYTHON ?= python3
 THREADS ?= 4
 
 include tools/tools.mk
 
+# Speed grades: 1125 builds releases 1.0 and 1.1, and GRADE=1250 runs the same
+# stages for the 1.25 GHz grade on its own copy of the sources, with its own
+# constraints, layout settings and build folders.
+GRADE ?= 1125
+ifeq ($(GRADE),1125)
+GRADE_BUILD := $(BUILD)
+GRADE_NAME := $(TOP)
+GRADE_DESIGN := design.json
+FLOW_VARIANT := base
+FLOW_CONFIG := flow/config.mk
+ORFS_VARIANT :=
+else ifeq ($(GRADE),1250)
+GRADE_BUILD := $(BUILD)/g1250
+GRADE_NAME := $(TOP)_1250
+GRADE_DESIGN := $(GRADE_BUILD)/design.json
+FLOW_VARIANT := g1250
+FLOW_CONFIG := flow/config_1250.mk
+ORFS_VARIANT := FLOW_VARIANT=$(FLOW_VARIANT)
+else
+$(error GRADE must be 1125 or 1250, not $(GRADE))
+endif
+STAMPS := $(GRADE_BUILD)/stamps
+
 # Sources
-RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RELEASED_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 RTL_PARAMETERS ?=
+ifeq ($(GRADE),1125)
+RTL := $(RELEASED_RTL)
+CONSTRAINTS := $(filter-out constraints/$(TOP)_1250.%,$(sort $(wildcard constraints/*.sdc)))
+else
+RTL := $(addprefix $(GRADE_BUILD)/,$(RELEASED_RTL))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
-FLOW_SDC := constraints/$(TOP).flow.sdc
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+endif
+FLOW_SDC := constraints/$(GRADE_NAME).flow.sdc
+SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
 
 # Kit views
 FLOW_HOME ?= /opt/orfs/flow
@@ -35,7 +63,7 @@ slow_libs = $(KIT_LIB)/asap7sc7p5t_AO_$(1)VT_SS_nldm_211120.lib.gz $(KIT_LIB)/as
 	$(KIT_LIB)/asap7sc7p5t_SEQ_$(1)VT_SS_nldm_220123.lib
 
 # Synthesis maps to LVT and RVT. SLVT is left to the flow's repair.
-SYNTH_DIR := $(BUILD)/synth
+SYNTH_DIR := $(GRADE_BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_CELL_LIBS := $(call slow_libs,L) $(call slow_libs,R)
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFF*_ASAP7_75t_R DHL*_ASAP7_75t_R DLL*_ASAP7_75t_R
@@ -43,9 +71,13 @@ CHECK_LIBS := $(call slow_libs,L) $(call slow_libs,R) $(call slow_libs,SL) $(MAC
 
 # Layout, through the stock flow and flow/config.mk
 FLOW_WORK := $(BUILD)/flow
-FLOW_RESULTS := $(abspath $(FLOW_WORK))/results/asap7/$(TOP)/base
-FLOW_LOGS := $(abspath $(FLOW_WORK))/logs/asap7/$(TOP)/base
+FLOW_RESULTS := $(abspath $(FLOW_WORK))/results/asap7/$(TOP)/$(FLOW_VARIANT)
+FLOW_LOGS := $(abspath $(FLOW_WORK))/logs/asap7/$(TOP)/$(FLOW_VARIANT)
+ifeq ($(GRADE),1125)
+FLOW_INPUTS := $(sort $(filter-out flow/eco.tcl flow/eco_clip.tcl flow/%_1250.mk,$(shell find flow -type f))) $(CONSTRAINTS) tools/tools.mk
+else
 FLOW_INPUTS := $(sort $(filter-out flow/eco.tcl flow/eco_clip.tcl,$(shell find flow -type f))) $(CONSTRAINTS) tools/tools.mk
+endif
 PLACE_STAGE ?= 3_5_place_dp
 FLOORPLAN_ODB := $(FLOW_RESULTS)/2_floorplan.odb
 PLACED_ODB := $(FLOW_RESULTS)/$(PLACE_STAGE).odb
@@ -54,13 +86,13 @@ PLACED_NETLIST := $(FLOW_RESULTS)/$(PLACE_STAGE).v
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 FINAL_DEF := $(FLOW_RESULTS)/6_final.def
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_HOME=$(FLOW_HOME) \
-	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) $(FLOW_TOOL_VARS)
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_HOME=$(FLOW_HOME) \
+	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) $(FLOW_TOOL_VARS) $(ORFS_VARIANT)
 # Keep the copied netlist, or the flow would take it as out of date at every call.
 ORFS_KEEP_SYNTH = -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 # Equivalence
-EQ_DIR := $(BUILD)/eq
+EQ_DIR := $(GRADE_BUILD)/eq
 REFERENCE := $(EQ_DIR)/reference.v
 INSERTED_OUTPUTS := scan_out
 EQ_LIBS := $(CHECK_LIBS)
@@ -78,8 +110,8 @@ all: place
 
 # Synthesis
 
-$(STAMPS)/synth.sha: FORCE
-	$(call content_stamp,design.json $(RTL) $(CONSTRAINTS) $(SYNTH_TOOL_INPUTS),$(SYNTH_CELL_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE) $(RTL_PARAMETERS) $(SYNTH_EFFORT))
+$(STAMPS)/synth.sha: $(GRADE_SOURCES) FORCE
+	$(call content_stamp,$(GRADE_DESIGN) $(RTL) $(CONSTRAINTS) $(SYNTH_TOOL_INPUTS),$(SYNTH_CELL_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE) $(RTL_PARAMETERS) $(SYNTH_EFFORT))
 
 SYNTH_ENV = SYNTH_TOP=$(TOP) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_RTL="$(RTL)" SYNTH_PARAMETERS="$(subst =, ,$(RTL_PARAMETERS))" \
@@ -113,7 +145,7 @@ $(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) FORCE
 	$(call content_stamp,$(SYNTH_NETLIST) $(FLOW_INPUTS),$(FLOW_HOME))
 
 $(FLOORPLAN_ODB): $(STAMPS)/floorplan.sha
-	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) $(abspath $(FLOW_WORK))/reports/asap7/$(TOP)/base
+	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) $(abspath $(FLOW_WORK))/reports/asap7/$(TOP)/$(FLOW_VARIANT)
 	$(ORFS) synth
 	$(ORFS) $(ORFS_KEEP_SYNTH) floorplan
 
@@ -136,8 +168,8 @@ place: $(PLACED_DEF) $(PLACED_NETLIST)
 
 check-placement: $(PLACED_ODB)
 	CHECK_ODB=$< CHECK_SDC=$(FLOW_SDC) CHECK_LIBERTY="$(CHECK_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(call pnr_script,scripts/check_placement.tcl,$(BUILD)/check_placement.log)
-	tail -1 $(BUILD)/check_placement.log
+	$(call pnr_script,scripts/check_placement.tcl,$(GRADE_BUILD)/check_placement.log)
+	tail -1 $(GRADE_BUILD)/check_placement.log
 
 # Each case must make the check fail with its own message.
 PLACEMENT_CASES := unmatched_constraint unconstrained_endpoint overlapping_macro open_supply
@@ -148,7 +180,7 @@ test-check-placement: $(PLACED_ODB)
 	    if [ -f tests/cases/placement/$$case.tcl ]; then damage=tests/cases/placement/$$case.tcl; fi; \
 	    expected=$$(sed -n 's/^# expect: //p' tests/cases/placement/$$case.*); \
 	    [ -n "$$expected" ] || { echo "$$case: no '# expect:' line"; exit 1; }; \
-	    log=$(BUILD)/check_placement.$$case.log; \
+	    log=$(GRADE_BUILD)/check_placement.$$case.log; \
 	    if CHECK_ODB=$< CHECK_SDC=$$sdc CHECK_DAMAGE=$$damage CHECK_LIBERTY="$(CHECK_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	        $(PNR_EXE) -exit -no_splash scripts/check_placement.tcl > $$log 2>&1; then \
 	        echo "$$case: the check passed a bad input"; exit 1; \
@@ -162,9 +194,9 @@ FLOORPLAN_CHECK_ENV = OPENROAD_EXE=$(OPENROAD) FLOW_HOME=$(FLOW_HOME) DEF=$(PLAC
 OPENROAD ?= openroad
 
 check-floorplan: $(PLACED_DEF)
-	$(FLOORPLAN_CHECK_ENV) FLOW_CONFIG=flow/config.mk $(OPENROAD) -exit scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1 \
-	    || { grep '^FAIL' $(BUILD)/check_floorplan.log; tail -5 $(BUILD)/check_floorplan.log; exit 1; }
-	tail -1 $(BUILD)/check_floorplan.log
+	$(FLOORPLAN_CHECK_ENV) FLOW_CONFIG=flow/config.mk $(OPENROAD) -exit scripts/check_floorplan.tcl > $(GRADE_BUILD)/check_floorplan.log 2>&1 \
+	    || { grep '^FAIL' $(GRADE_BUILD)/check_floorplan.log; tail -5 $(GRADE_BUILD)/check_floorplan.log; exit 1; }
+	tail -1 $(GRADE_BUILD)/check_floorplan.log
 
 test-check-floorplan: $(PLACED_DEF)
 	$(FLOORPLAN_CHECK_ENV) CASES_OUT=$(abspath $(BUILD))/check_floorplan_cases scripts/check_floorplan_cases.sh
@@ -253,10 +285,10 @@ test-gating-clip: $(CLIP_DESIGN)
 # Release 1.0's RTL and bench are locked, so their coverage and mutants run in
 # make signoff, and CI runs those of the patched RTL (signoff-ci-clip).
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-ci -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(GRADE_BUILD)/signoff-ci -j $(THREADS)
 
 early: $(PLACED_DEF) $(SYNTH_NETLIST)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(GRADE_BUILD)/signoff-early -j $(THREADS)
 
 # Clock tree, routing and ECO
 
@@ -337,14 +369,14 @@ picture: doc/layout.png
 
 # The checks read release 1.0's final layout unless the CHECK_* variables name
 # another (make signoff points them at the ECO's for release 1.1).
-CHECK_DIR ?= $(BUILD)/checks
+CHECK_DIR ?= $(GRADE_BUILD)/checks
 CHECK_ODB ?= $(FINAL_ODB)
 CHECK_SPEF ?= $(FINAL_SPEF)
 CHECK_DEF ?= $(FINAL_DEF)
 CHECK_CHAINS ?= $(FLOW_RESULTS)/chains.txt
 CHECK_UTILIZATION_CEILING ?=
 CHECK_LISTED_CELLS ?=
-CLOCK_CHECK_ENV = FLOW_HOME=$(FLOW_HOME) ODB=$(CHECK_ODB) SPEF=$(CHECK_SPEF) SDC=constraints/$(TOP).func.sdc \
+CLOCK_CHECK_ENV = FLOW_HOME=$(FLOW_HOME) ODB=$(CHECK_ODB) SPEF=$(CHECK_SPEF) SDC=constraints/$(GRADE_NAME).func.sdc \
 	LISTED_CELLS=$(CHECK_LISTED_CELLS)
 
 check-clock-targets: $(CHECK_ODB) $(CHECK_SPEF)
@@ -406,7 +438,7 @@ test-own-checks: $(FINAL_ODB) $(FINAL_SPEF)
 # Sign-off
 
 SIGNOFF_JOBS ?= 4
-SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(GRADE_NAME)
 
 # The command judges its own items against signoff/pending. Each of our own
 # checks and simulations then runs, and one that fails is open when
@@ -483,6 +515,35 @@ $(CLIP_DESIGN): $(STAMPS)/clip_sources.sha
 	$(PYTHON) scripts/patched_design.py design.json --prefix $(CLIP_DIR) --out $@
 
 clip-sources: $(CLIP_DESIGN)
+
+# The 1.25 GHz grade's sources: release 1.1's patched copy, with the grade's
+# own patches of the bench on top. Its bench runs at 799 ps, which drifts
+# through every phase against lb_clk and ring_clk.
+G1250_DIR := $(BUILD)/g1250
+G1250_DESIGN := $(G1250_DIR)/design.json
+G1250_PATCHES := $(sort $(wildcard grade_1250/*.patch))
+G1250_PERIOD_NS := 0.8
+G1250_BENCH_PERIOD_NS := 0.799
+ifeq ($(GRADE),1250)
+GRADE_SOURCES := $(G1250_DESIGN)
+endif
+
+$(BUILD)/stamps/g1250_sources.sha: FORCE
+	$(call content_stamp,$(CLIP_PATCHES) $(G1250_PATCHES) $(CLIP_FROZEN_SOURCES) design.json scripts/patched_design.py,$(CLIP_PATCHES) $(G1250_PATCHES) $(G1250_PERIOD_NS) $(G1250_BENCH_PERIOD_NS))
+
+$(G1250_DESIGN): $(BUILD)/stamps/g1250_sources.sha
+	rm -rf $(G1250_DIR)/rtl $(G1250_DIR)/tb $(G1250_DIR)/model $(G1250_DIR)/tests
+	mkdir -p $(G1250_DIR)/tests/cases
+	cp -r rtl tb model $(G1250_DIR)/
+	cp -r $(addprefix tests/cases/,$(CLIP_CASES)) $(G1250_DIR)/tests/cases/
+	for patch in $(CLIP_PATCHES) $(G1250_PATCHES); do \
+	    patch -d $(G1250_DIR) -p1 -s --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	$(PYTHON) scripts/patched_design.py design.json --prefix $(G1250_DIR) --out $@ \
+	    --core-period-ns $(G1250_PERIOD_NS) --bench-period-ns $(G1250_BENCH_PERIOD_NS)
+
+.PHONY: g1250-sources
+g1250-sources: $(G1250_DESIGN)
 
 # Each release's bench cases against its own generator and model
 .PHONY: check-cases
@@ -616,7 +677,7 @@ ci:
 	echo "CI passed"
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(EQ_DIR) $(STAMPS) $(BUILD)/signoff-* $(BUILD)/check_placement*.log
+	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(EQ_DIR) $(STAMPS) $(BUILD)/signoff-* $(GRADE_BUILD)/check_placement*.log
 
 # Hand-off views
 
@@ -881,7 +942,7 @@ CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS := $(sort $(wildcard rtl/macros/*.v))
 SIM_MODEL_ARGS = --kit-models $(CELL_MODELS) --macro-models $(MACRO_MODELS) --simulator "$(SIM_RUN)"
 
-SCAN_DIR := $(BUILD)/scan
+SCAN_DIR := $(GRADE_BUILD)/scan
 SCAN_NETLIST ?= $(PLACED_NETLIST)
 SCAN_CHAINS ?= $(FLOW_RESULTS)/chains.txt
 SCAN_SHIFT = $(PYTHON) tests/scan/run_scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
@@ -906,9 +967,9 @@ test-scan-shift: $(SCAN_NETLIST)
 	    echo "$$name: failed as expected"; \
 	done
 
-XCHECK_DIR := $(BUILD)/xcheck
+XCHECK_DIR := $(GRADE_BUILD)/xcheck
 XCHECK_SEEDS ?= 1 2 3
-XCHECK_DESIGN ?= design.json
+XCHECK_DESIGN ?= $(GRADE_DESIGN)
 XCHECK_NETLIST ?= $(SYNTH_NETLIST)
 XCHECK = $(PYTHON) tests/xcheck/run_xcheck.py $(SIM_MODEL_ARGS) --design $(XCHECK_DESIGN) --out $(XCHECK_DIR)
 

@@ -27,6 +27,9 @@ def main():
     parser.add_argument("design", help="design description of the frozen sources")
     parser.add_argument("--prefix", required=True, help="folder of the copy, from the project root")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--core-period-ns", type=float, help="core_clk period of a speed grade")
+    parser.add_argument("--bench-period-ns", type=float,
+                        help="core_clk period that every bench run sets ahead of the sign-off's own")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -46,6 +49,17 @@ def main():
         return 1
     runs = [RUNS_REPLACED.get(run, run) for run in bench["plusargs"]]
     bench["plusargs"] = [run for run in runs if run] + list(RUNS_ADDED)
+
+    # The sign-off adds +period_ns of the first clock last, and the bench reads
+    # the first +period_ns that it finds.
+    if args.core_period_ns is not None:
+        core = [clock for clock in design["clocks"] if clock["port"] == "core_clk"]
+        if len(core) != 1 or design["clocks"][0] is not core[0]:
+            print("patched_design: core_clk is not the first clock", file=sys.stderr)
+            return 1
+        core[0]["period_ns"] = core[0]["target_ns"] = args.core_period_ns
+    if args.bench_period_ns is not None:
+        bench["plusargs"] = [f"{run} +period_ns={args.bench_period_ns:g}" for run in bench["plusargs"]]
 
     left = [path for path in design["files"] + bench["files"] + bench["data"] + [cases] if not path.startswith(args.prefix)]
     if left:
