@@ -545,6 +545,35 @@ $(G1250_DESIGN): $(BUILD)/stamps/g1250_sources.sha
 .PHONY: g1250-sources
 g1250-sources: $(G1250_DESIGN)
 
+# The grade's pins against release 1.1's final layout, position for position
+# on every edge, and the damaged copies of the grade's DEF that must fail
+.PHONY: check-g1250-pin-order test-g1250-pin-order
+G1250_RESULTS := $(abspath $(FLOW_WORK))/results/asap7/$(TOP)/g1250
+G1250_FINAL_DEF := $(G1250_RESULTS)/6_final.def
+G1250_PIN_ORDER_DIR := $(G1250_DIR)/pin_order
+COMPARE_PIN_ORDER = $(PYTHON) scripts/compare_pin_order.py --released $(CLIP_FINAL_DEF)
+
+check-g1250-pin-order:
+	@mkdir -p $(G1250_PIN_ORDER_DIR)
+	$(COMPARE_PIN_ORDER) --layout $(G1250_FINAL_DEF) --table $(G1250_PIN_ORDER_DIR)/pin_order.txt
+
+test-g1250-pin-order:
+	@mkdir -p $(G1250_PIN_ORDER_DIR)
+	@for case in tests/cases/pin_order/*.sed; do \
+	    name=$$(basename $$case .sed); \
+	    expected=$$(sed -n 's/^# expect: //p' $$case); \
+	    [ -n "$$expected" ] || { echo "$$name: no '# expect:' line"; exit 1; }; \
+	    damaged=$(G1250_PIN_ORDER_DIR)/$$name.def; log=$(G1250_PIN_ORDER_DIR)/$$name.log; \
+	    sed -f $$case $(G1250_FINAL_DEF) > $$damaged; \
+	    ! cmp -s $$damaged $(G1250_FINAL_DEF) || { echo "$$name: the case changes nothing in the DEF"; exit 1; }; \
+	    if $(COMPARE_PIN_ORDER) --layout $$damaged > $$log 2>&1; then \
+	        echo "$$name: the comparison passed a bad input"; exit 1; \
+	    fi; \
+	    grep -Eq "^$$expected" $$log || { echo "$$name: no line '$$expected' in $$log"; exit 1; }; \
+	    echo "$$name: failed as expected: $$(grep -E "^$$expected" $$log | head -1)"; \
+	    rm -f $$damaged; \
+	done
+
 # Each release's bench cases against its own generator and model
 .PHONY: check-cases
 check-cases: $(CLIP_DESIGN)
