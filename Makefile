@@ -32,6 +32,10 @@ GRADE_DESIGN := $(GRADE_BUILD)/design.json
 FLOW_VARIANT := g1250
 FLOW_CONFIG := flow/config_1250.mk
 ORFS_VARIANT := FLOW_VARIANT=$(FLOW_VARIANT)
+# Synthesis at 800 ps starts 0.4 points above the 1.125 GHz grade's 52.7%,
+# and the floorplan check's ceiling follows by one point, as for release 1.1.
+CHECK_UTILIZATION_CEILING := 62
+XCHECK_PLUSARGS := +core_period_ns=0.8
 else
 $(error GRADE must be 1125 or 1250, not $(GRADE))
 endif
@@ -471,13 +475,27 @@ CLIP_OWN_CHECK_VARIABLES = CHECK_DIR=$(BUILD)/checks-clip CHECK_ODB=$(CLIP_FINAL
 	SCAN_CHAINS=$(CLIP_RESULTS)/chains.txt SCAN_DIR=$(BUILD)/scan-clip XCHECK_DESIGN=$(CLIP_DESIGN) \
 	XCHECK_NETLIST=$(CLIP_SYNTH_NETLIST) XCHECK_DIR=$(BUILD)/xcheck-clip
 
-# Both releases: release 1.0 from its frozen sources, then the ECO of release 1.1
+ifeq ($(GRADE),1125)
+# Both releases: release 1.0 from its frozen sources, then the ECO of release
+# 1.1, and then the 1.25 GHz grade
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST) $(CLIP_FINAL_DEF) $(CLIP_FINAL_GDS) $(CLIP_SYNTH_NETLIST) $(PICTURE_DIR)/marked.txt
 	status=0; \
 	$(call signoff_release,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),,SCAN_NETLIST=$(FINAL_NETLIST)) \
 	$(MAKE) --no-print-directory check-clip-except || status=1; \
 	$(call signoff_release,$(CLIP_SIGNOFF_CONFIG),$(CLIP_SIGNOFF_OUT),clip_,$(CLIP_OWN_CHECK_VARIABLES)) \
+	$(MAKE) --no-print-directory GRADE=1250 signoff || status=1; \
 	exit $$status
+else
+# The 1.25 GHz grade. Its sign-off compares the pins with release 1.1's final
+# layout, which the grade's own make does not build: its rules here would
+# take the grade's layout for release 1.0's.
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
+	@test -f $(CLIP_FINAL_DEF) || { echo "release 1.1's final layout is missing: make clip-finish"; exit 1; }
+	status=0; \
+	$(call signoff_release,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),g1250_,SCAN_NETLIST=$(FINAL_NETLIST)) \
+	$(MAKE) --no-print-directory check-g1250-pin-order || status=1; \
+	exit $$status
+endif
 
 # Release 1.1 alone, on the ECO's layout
 signoff-clip: $(CLIP_FINAL_DEF) $(CLIP_FINAL_GDS) $(CLIP_SYNTH_NETLIST) $(PICTURE_DIR)/marked.txt
@@ -1000,7 +1018,8 @@ XCHECK_DIR := $(GRADE_BUILD)/xcheck
 XCHECK_SEEDS ?= 1 2 3
 XCHECK_DESIGN ?= $(GRADE_DESIGN)
 XCHECK_NETLIST ?= $(SYNTH_NETLIST)
-XCHECK = $(PYTHON) tests/xcheck/run_xcheck.py $(SIM_MODEL_ARGS) --design $(XCHECK_DESIGN) --out $(XCHECK_DIR)
+XCHECK_PLUSARGS ?=
+XCHECK = $(PYTHON) tests/xcheck/run_xcheck.py $(SIM_MODEL_ARGS) --design $(XCHECK_DESIGN) --out $(XCHECK_DIR) $(XCHECK_PLUSARGS)
 
 # The RTL and the synthesized netlist start from unknown state, and the RTL
 # once more from random state for each seed.

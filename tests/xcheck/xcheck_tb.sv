@@ -2,7 +2,7 @@
 // Unknown control outputs after the minimum reset, from an unknown start
 module xcheck_tb;
 
-    localparam realtime CORE_PERIOD = 0.889ns;
+    real core_period_ns = 0.889;
     localparam realtime LB_PERIOD = 2.0ns;
     localparam realtime RING_PERIOD = 10.0ns;
     localparam realtime MINIMUM_RESET = 100ns;
@@ -39,8 +39,9 @@ module xcheck_tb;
     // Clocks
     // The three clocks start at unrelated phases, as they would on the chip.
     initial begin
+        void'($value$plusargs("core_period_ns=%f", core_period_ns));
         #0.13ns;
-        forever #(CORE_PERIOD / 2) core_clk = ~core_clk;
+        forever #(core_period_ns * 0.5ns) core_clk = ~core_clk;
     end
     initial begin
         #0.71ns;
