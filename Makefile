@@ -1045,3 +1045,36 @@ test-xcheck:
 	    grep -Eq "^$$expected$$" $$log || { echo "$$name: no line '$$expected' in $$log"; exit 1; }; \
 	    echo "$$name: failed as expected"; \
 	done
+
+# Grade 1250 reset alignment
+# At exactly 800 ps no lb_clk edge falls 0.3 ns after a core_clk edge, so the
+# boundary and chip end resets of the grade's bench must fail there with their
+# alignment message, and pass at the bench's 799 ps. A run's own +period_ns
+# comes ahead of the 0.889 that tb/run.sh appends, and the bench takes the first.
+.PHONY: test-g1250-alignment
+G1250_ALIGNMENT_DIR := $(abspath $(G1250_DIR)/bench-alignment)
+
+test-g1250-alignment: $(G1250_DESIGN)
+	@mkdir -p $(G1250_ALIGNMENT_DIR); rm -f $(G1250_ALIGNMENT_DIR)/*.log
+	@BENCH_BUILD=$(G1250_ALIGNMENT_DIR) $(G1250_DIR)/tb/run.sh \
+	    "+test=boundary +period_ns=0.8" "+test=lbreset +period_ns=0.8" \
+	    "+test=boundary +period_ns=0.799" "+test=lbreset +period_ns=0.799" || true
+	@status=0; \
+	for run in boundary:0.8 lbreset:0.8 boundary:0.799 lbreset:0.799; do \
+	    test=$${run%%:*}; period=$${run#*:}; \
+	    search="boundary reset alignment search"; \
+	    [ $$test = boundary ] || search="chip end reset alignment search"; \
+	    log=$(G1250_ALIGNMENT_DIR)/test_$${test}_period_ns_$$period.log; \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log 2>/dev/null | tail -1 || true); \
+	    if [ ! -s $$log ]; then echo "$$test at $$period ns: the bench did not run"; status=1; \
+	    elif ! grep -q "^INFO test $$test, seed 1, core_clk period $$(printf %.3f $$period) ns" $$log; then \
+	        echo "$$test at $$period ns: the bench did not run at $$period ns"; status=1; \
+	    elif [ $$period = 0.8 ]; then \
+	        if [ "$${verdict%% (*}" != "BENCH FAIL" ]; then echo "$$test at 0.8 ns: '$${verdict:-no verdict}', not a failure"; status=1; \
+	        elif ! grep -q "$$search: none of 2000" $$log; then echo "$$test at 0.8 ns: no '$$search' in $$log"; status=1; \
+	        else echo "$$test at 0.8 ns: failed as expected: $$(grep -m1 "$$search" $$log)"; fi; \
+	    elif [ "$$verdict" != "BENCH PASS" ] || grep -q '%Error' $$log; then \
+	        echo "$$test at $$period ns: '$${verdict:-no verdict}', see $$log"; status=1; \
+	    else echo "$$test at $$period ns: passed"; fi; \
+	done; \
+	exit $$status
