@@ -284,6 +284,13 @@ test-gating:
 test-gating-clip: $(CLIP_DESIGN)
 	$(call damaged_copies,$(CLIP_DIR),$(abspath $(CLIP_DIR)/gating),tests/cases/gating,)
 
+# The same four on the 1.25 GHz grade's copy, whose RTL is release 1.1's, with
+# its bench at 799 ps
+.PHONY: test-gating-g1250
+G1250_BENCH_RUNS := workload settings single tapport lbreset restore ring passthru ingress resets saturate boundary noclip
+test-gating-g1250: $(G1250_DESIGN)
+	$(call damaged_copies,$(G1250_DIR),$(abspath $(G1250_DIR)/gating),tests/cases/gating,$(foreach run,$(G1250_BENCH_RUNS),"+test=$(run) +period_ns=$(G1250_BENCH_PERIOD_NS)"))
+
 # Sign-off
 
 # Release 1.0's RTL and bench are locked, so their coverage and mutants run in
@@ -558,7 +565,8 @@ $(G1250_DESIGN): $(BUILD)/stamps/g1250_sources.sha
 	    patch -d $(G1250_DIR) -p1 -s --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done
 	$(PYTHON) scripts/patched_design.py design.json --prefix $(G1250_DIR) --out $@ \
-	    --core-period-ns $(G1250_PERIOD_NS) --bench-period-ns $(G1250_BENCH_PERIOD_NS)
+	    --core-period-ns $(G1250_PERIOD_NS) --bench-period-ns $(G1250_BENCH_PERIOD_NS) \
+	    --flow-config flow/config_1250.mk --flow-sdc constraints/$(TOP)_1250.flow.sdc
 
 .PHONY: g1250-sources
 g1250-sources: $(G1250_DESIGN)

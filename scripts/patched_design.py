@@ -30,6 +30,8 @@ def main():
     parser.add_argument("--core-period-ns", type=float, help="core_clk period of a speed grade")
     parser.add_argument("--bench-period-ns", type=float,
                         help="core_clk period that every bench run sets ahead of the sign-off's own")
+    parser.add_argument("--flow-config", help="layout settings of a speed grade")
+    parser.add_argument("--flow-sdc", help="flow constraints of a speed grade")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -60,6 +62,10 @@ def main():
         core[0]["period_ns"] = core[0]["target_ns"] = args.core_period_ns
     if args.bench_period_ns is not None:
         bench["plusargs"] = [f"{run} +period_ns={args.bench_period_ns:g}" for run in bench["plusargs"]]
+    if args.flow_config:
+        design["flow"]["config"] = args.flow_config
+    if args.flow_sdc:
+        design["flow"]["sdc"] = [args.flow_sdc]
 
     left = [path for path in design["files"] + bench["files"] + bench["data"] + [cases] if not path.startswith(args.prefix)]
     if left:
