@@ -29,6 +29,8 @@ else ifeq ($(GRADE),1250)
 GRADE_BUILD := $(BUILD)/g1250
 GRADE_NAME := $(TOP)_1250
 GRADE_DESIGN := $(GRADE_BUILD)/design.json
+# The copy of the sources, made by its own rule below
+GRADE_SOURCES := $(GRADE_DESIGN)
 FLOW_VARIANT := g1250
 FLOW_CONFIG := flow/config_1250.mk
 ORFS_VARIANT := FLOW_VARIANT=$(FLOW_VARIANT)
@@ -549,9 +551,6 @@ G1250_DESIGN := $(G1250_DIR)/design.json
 G1250_PATCHES := $(sort $(wildcard grade_1250/*.patch))
 G1250_PERIOD_NS := 0.8
 G1250_BENCH_PERIOD_NS := 0.799
-ifeq ($(GRADE),1250)
-GRADE_SOURCES := $(G1250_DESIGN)
-endif
 
 $(BUILD)/stamps/g1250_sources.sha: FORCE
 	$(call content_stamp,$(CLIP_PATCHES) $(G1250_PATCHES) $(CLIP_FROZEN_SOURCES) design.json scripts/patched_design.py,$(CLIP_PATCHES) $(G1250_PATCHES) $(G1250_PERIOD_NS) $(G1250_BENCH_PERIOD_NS))
