@@ -715,10 +715,17 @@ check-tools:
 	@test -d $(PLATFORM_DIR) || { echo "missing: $(PLATFORM_DIR)"; exit 1; }
 	@echo "tools found"
 
+# The 1.25 GHz grade's steps in CI, each run by make in the grade's mode
+G1250_CI_STEPS := g1250-signoff-ci g1250-synth g1250-place g1250-equivalence
+.PHONY: $(G1250_CI_STEPS)
+$(G1250_CI_STEPS):
+	$(MAKE) --no-print-directory GRADE=1250 $(patsubst g1250-%,%,$@)
+
 # What CI runs. Every step runs, and the target fails if any failed.
 CI_STEPS := check-tools signoff-ci test-gating synth place check-placement test-check-placement equivalence early \
 	check-floorplan test-check-floorplan scan-shift test-scan-shift xcheck test-xcheck \
-	check-cases signoff-ci-clip test-clip-probe test-gating-clip clip-synth clip-equivalence-synth
+	check-cases signoff-ci-clip test-clip-probe test-gating-clip clip-synth clip-equivalence-synth \
+	$(G1250_CI_STEPS) test-g1250-alignment test-gating-g1250
 ci:
 	failed=; passed=0; count=0; \
 	for step in $(CI_STEPS); do \
@@ -737,9 +744,13 @@ clean:
 
 .PHONY: handoff test-pin-order test-handoff-sdc test-handoff-spef
 
-# Release 1.0 is the base layout and release 1.1 the clip ECO's
-# (make handoff RELEASE=1.1), each with the run of its own sign-off.
+# Release 1.0 is the base layout, release 1.1 the clip ECO's (make handoff
+# RELEASE=1.1) and release 2.0 the 1.25 GHz grade's (make handoff
+# RELEASE=2.0), each with the run of its own sign-off.
 RELEASE ?= 1.0
+HANDOFF_SDC_NAME := $(TOP)
+# Every grade's constraints, since the grade of the hand-off is not make's
+HANDOFF_CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 ifeq ($(RELEASE),1.0)
 HANDOFF_VARIANT := base
 HANDOFF_SIGNOFF_NAME := $(TOP)
@@ -748,8 +759,13 @@ else ifeq ($(RELEASE),1.1)
 HANDOFF_VARIANT := clip
 HANDOFF_SIGNOFF_NAME := $(TOP)-clip
 HANDOFF_DIR := $(BUILD)/handoff-clip
+else ifeq ($(RELEASE),2.0)
+HANDOFF_VARIANT := g1250
+HANDOFF_SIGNOFF_NAME := $(TOP)_1250
+HANDOFF_SDC_NAME := $(TOP)_1250
+HANDOFF_DIR := $(BUILD)/handoff-1250
 else
-$(error RELEASE must be 1.0 or 1.1, not $(RELEASE))
+$(error RELEASE must be 1.0, 1.1 or 2.0, not $(RELEASE))
 endif
 HANDOFF_RESULTS := $(abspath $(FLOW_WORK))/results/asap7/$(TOP)/$(HANDOFF_VARIANT)
 HANDOFF_WORK := $(HANDOFF_DIR)/work
@@ -769,7 +785,7 @@ HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corn
 HANDOFF_LAYOUT_VIEWS := $(HANDOFF_NETLIST_VIEWS) $(HANDOFF_SDCS)
 HANDOFF_CORNER_VIEWS := $(HANDOFF_LIBS) $(HANDOFF_SPEFS)
 HANDOFF_SCRIPTS := scripts/handoff_views.tcl scripts/common.tcl
-HANDOFF_ENV = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
+HANDOFF_ENV = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_SDC_NAME=$(HANDOFF_SDC_NAME) \
 	HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_SIGNOFF_PROCS=$(HANDOFF_SIGNOFF_PROCS) FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS)
 
 # Checks of the delivered SDCs and Liberty views, in sta and openroad, which
@@ -786,7 +802,7 @@ HANDOFF_GATE_SEQ := $(patsubst $(KIT_LIB)/%,$(HANDOFF_WORK)/liberty/%,$(HANDOFF_
 HANDOFF_CHECK_SCRIPTS := scripts/handoff_port_slacks.tcl scripts/common.tcl
 HANDOFF_COMPARE_SDC = FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/handoff_compare_sdc.py --netlist $(HANDOFF_DIR)/$(TOP).v \
 	--spef $(HANDOFF_DIR)/$(TOP)_SS.spef --corner SS --work $(HANDOFF_CHECK_DIR) --gate-libs $(HANDOFF_WORK)/liberty \
-	--tolerance $(HANDOFF_SDC_TOLERANCE) --sta $(STA) --openroad $(OPENROAD)
+	--tolerance $(HANDOFF_SDC_TOLERANCE) --sta $(STA) --openroad $(OPENROAD) --sdc-name $(HANDOFF_SDC_NAME)
 HANDOFF_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK_DIR)/sdc_$(mode).txt) \
 	$(foreach corner,$(HANDOFF_MODEL_CORNERS),$(HANDOFF_CHECK_DIR)/model_$(corner).txt)
 
@@ -821,7 +837,7 @@ $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_DIR)/$(TOP
 # is written as the commands that it made. Two more sessions then read the
 # sign-off's SDC with the procedures and the delivered one alone, and the
 # delivered one must set exactly what the other sets.
-$(HANDOFF_DIR)/$(TOP).%.sdc: $(HANDOFF_ODB) $(HANDOFF_SPEFS) $(CONSTRAINTS) $(HANDOFF_SIGNOFF_PROCS) $(HANDOFF_SCRIPTS)
+$(HANDOFF_DIR)/$(TOP).%.sdc: $(HANDOFF_ODB) $(HANDOFF_SPEFS) $(HANDOFF_CONSTRAINTS) $(HANDOFF_SIGNOFF_PROCS) $(HANDOFF_SCRIPTS)
 	@mkdir -p $(HANDOFF_WORK)
 	$(HANDOFF_ENV) HANDOFF_STEP=constraints HANDOFF_MODE=$* \
 	    $(call pnr_script,scripts/handoff_views.tcl,$(HANDOFF_WORK)/constraints_$*.log)
@@ -879,7 +895,7 @@ $(HANDOFF_GATE_SEQ) &: $(HANDOFF_KIT_SEQ) scripts/handoff_gate_libs.py
 # the delivered SDC alone (sta), against the sign-off's SDC with its
 # procedures (openroad), both on the delivered netlist and SPEF
 $(HANDOFF_CHECK_DIR)/sdc_%.txt: $(HANDOFF_DIR)/$(TOP).%.sdc $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_SS.spef \
-	    $(HANDOFF_GATE_SEQ) $(CONSTRAINTS) $(HANDOFF_SIGNOFF_PROCS) scripts/handoff_compare_sdc.py $(HANDOFF_CHECK_SCRIPTS)
+	    $(HANDOFF_GATE_SEQ) $(HANDOFF_CONSTRAINTS) $(HANDOFF_SIGNOFF_PROCS) scripts/handoff_compare_sdc.py $(HANDOFF_CHECK_SCRIPTS)
 	$(HANDOFF_COMPARE_SDC) --mode $* --sdc $< --table $@
 
 # One input and one output arc of each port group through the Liberty view,
@@ -954,11 +970,11 @@ test-handoff-spef: $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_DIR)/$(TOP).v
 .PHONY: clock-reports test-clock-report
 
 CLOCK_REPORTS := $(HANDOFF_DIR)/$(TOP).clock_SS.txt $(HANDOFF_DIR)/$(TOP).clock_FF.txt
-CLOCK_REPORT_ENV = FLOW_HOME=$(FLOW_HOME) ODB=$(HANDOFF_ODB) SDC=constraints/$(TOP).func.sdc REPORT_ONLY=1
+CLOCK_REPORT_ENV = FLOW_HOME=$(FLOW_HOME) ODB=$(HANDOFF_ODB) SDC=constraints/$(HANDOFF_SDC_NAME).func.sdc REPORT_ONLY=1
 
 # The script of check-clock-targets writes the report and judges nothing, one
 # session for each corner, on the delivered SPEF of that corner.
-$(HANDOFF_DIR)/$(TOP).clock_%.txt: $(HANDOFF_ODB) $(HANDOFF_DIR)/$(TOP)_%.spef $(CONSTRAINTS) scripts/check_clock_targets.tcl \
+$(HANDOFF_DIR)/$(TOP).clock_%.txt: $(HANDOFF_ODB) $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_CONSTRAINTS) scripts/check_clock_targets.tcl \
 	scripts/common.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	$(CLOCK_REPORT_ENV) SPEF=$(HANDOFF_DIR)/$(TOP)_$*.spef CORNER=$$(echo $* | tr A-Z a-z) REPORT=$@ \

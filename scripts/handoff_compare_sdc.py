@@ -108,6 +108,7 @@ def main():
     parser.add_argument("--spef", required=True)
     parser.add_argument("--corner", default="SS")
     parser.add_argument("--top", default="ceibo_iqc")
+    parser.add_argument("--sdc-name", default="", help="name of the sign-off's SDCs; default the top's")
     parser.add_argument("--work", required=True, help="folder for the logs and slack lists")
     parser.add_argument("--name", default="", help="word for the check's files; default the mode")
     parser.add_argument("--reference", default="", help="slack list of an earlier reference session to use again")
@@ -122,7 +123,7 @@ def main():
 
     root = os.getcwd()
     script = os.path.join(root, "scripts", "handoff_port_slacks.tcl")
-    original = f"constraints/{args.top}.{args.mode}.sdc"
+    original = f"constraints/{args.sdc_name or args.top}.{args.mode}.sdc"
     os.makedirs(args.work, exist_ok=True)
     name = args.name or args.mode
     base_env = dict(os.environ, HANDOFF_NETLIST=os.path.abspath(args.netlist), HANDOFF_TOP=args.top,

@@ -400,7 +400,7 @@ proc resolve_sdc { source } {
 
 proc write_constraints { odb out work top mode corners } {
   load_corners $odb $out $top $corners
-  set source constraints/$top.$mode.sdc
+  set source constraints/[sdc_name $top].$mode.sdc
   set ::clock_tree_built 1
   lassign [resolve_sdc $source] written resolved
   sdc_state $work/$mode.resolved_state.sdc
@@ -451,7 +451,7 @@ proc write_constraints_state { odb out work top mode corners from } {
   set state $work/$mode.${from}_state.sdc
   if { $from eq "original" } {
     set ::clock_tree_built 1
-    uplevel #0 [list source constraints/$top.$mode.sdc]
+    uplevel #0 [list source constraints/[sdc_name $top].$mode.sdc]
     sdc_state $state
     puts "handoff: $mode constraints as the sign-off reads them written to $state"
     return
@@ -475,7 +475,7 @@ proc write_constraints_state { odb out work top mode corners from } {
   sdc_state $state
   set count [compare_states $delivered $state $work/$mode.original_state.sdc]
   compare_states $delivered $state $work/$mode.resolved_state.sdc
-  puts "handoff: $mode constraints: $delivered alone sets the same $count commands as $top.$mode.sdc with the sign-off's procedures"
+  puts "handoff: $mode constraints: $delivered alone sets the same $count commands as [sdc_name $top].$mode.sdc with the sign-off's procedures"
 }
 
 # The functional SDC for the Liberty views, without the input drivers, because
@@ -649,6 +649,14 @@ proc write_corner_model { odb out work top corner } {
     $corner $early $late $mean]
   puts [format "handoff: %s worst setup slack %s ps, worst hold slack %s ps" $corner \
     [sta::format_time [sta::worst_slack_cmd max] 1] [sta::format_time [sta::worst_slack_cmd min] 1]]
+}
+
+# The sign-off's SDCs of a speed grade are named after it (HANDOFF_SDC_NAME)
+proc sdc_name { top } {
+  if { [info exists ::env(HANDOFF_SDC_NAME)] && $::env(HANDOFF_SDC_NAME) ne "" } {
+    return $::env(HANDOFF_SDC_NAME)
+  }
+  return $top
 }
 
 proc main { } {
