@@ -245,3 +245,71 @@ findings were fixed in the plan before the change was made.
        with the cells of release 1.0 held, and one incremental route
        follows.
      - the ECO stage (``flow/eco_clip.tcl``), run 014
+
+1.25 GHz speed grade
+--------------------
+
+The plan of the 1.25 GHz grade, release 1.1's function implemented anew with
+core_clk at 800 ps in the same outline and pins, was reviewed in the same way.
+Its three findings were fixed in the plan before the work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The paths at risk had been taken from release 1.0, but the grade
+       implements release 1.1. Its worst path at SS is the status read
+       multiplexer that release 1.1's ECO copied in
+       (u_regs.handshake_state[0] to ring_rdata[7], +33.9 ps at 889 ps, so
+       about -55 ps at 800 ps), worse than the solve lane multiplier
+       (-39.5 ps). The clip decode to the sequencer's clip flops was not
+       listed.
+     - medium
+     - The closure list comes from release 1.1's RTL synthesized and placed
+       at 800 ps, and names the read multiplexer and the clip decode beside
+       the multiplier and the correlator.
+     - the grade's first placement census (``runs/017_g1250_census.rst``);
+       the grade's sign-off slack (``make signoff``)
+   * - G2
+     - At exactly 800 ps, core edges at 0.2 + 0.8n ns and lb_clk edges at
+       0.3 + 2k ns keep offsets of 0.1 or 0.5 ns for ever, so the chip-end
+       and boundary reset searches for a 0.3 ns offset run through all
+       2,000 lb_clk edges and fall through. The boundary delays then land on
+       core cycles 1, 2, 3, 4, 5 and 7, and one designed cycle is never
+       tested. The chip-end reset falls on the same picosecond as a core
+       edge, and the bench still passes.
+     - medium
+     - The grade's bench runs at 799 ps, which visits every phase at 1 ps
+       resolution (2,000 mod 799 and 10,000 mod 799 are prime to 799). The
+       grade's own bench patch fails a run whose alignment search finds no
+       edge.
+     - the grade's bench runs (``test=lbreset`` and ``test=boundary`` among
+       them); ``make test-g1250-alignment``, which must see both runs fail
+       at exactly 800 ps and pass at 799 ps
+   * - G3
+     - The die-area goal alone holds neither the outline nor the pins. An
+       outline of 160.0 x 114.28 um has aspect 1.40 and passes a maximum of
+       18,348 um2 but does not drop in, and nothing compared the grade with
+       a released layout.
+     - low
+     - The goal is a window of 18,347 to 18,348 um2. The grade's sign-off
+       compares its ports, pin shapes, pin order and outline with release
+       1.1's final layout ([frozen] in ``signoff/ceibo_iqc_1250.toml``), and
+       the project's own check compares the grade's pin order with the
+       released one, position for position.
+     - die_area_um2 and frozen in the grade's sign-off;
+       ``make check-g1250-pin-order`` and its damaged copy
+       ``make test-g1250-pin-order``, which must fail
+
+The review found the 565 ps budget, the 445 ps tap_ready input delay, the
+0.8 ns maximum delay, the 320-cycle chip, the 20,780-cycle goal and the 40 ps
+port register rule sound. It left the endpoint census, the recovery by SLVT
+and useful skew, the watchdog against the longer alignment searches and the
+grade's utilization against the floorplan check's ceiling to the
+implementation.
