@@ -27,3 +27,17 @@ ceibo_iqc-clip,setup_slack_ns,0.033934
 ceibo_iqc-clip,synth_cells,46124
 ceibo_iqc-clip,timed_endpoints,38874
 ceibo_iqc-clip,wire_length_um,342634
+ceibo_iqc_1250,bench_frame_cycles,20505
+ceibo_iqc_1250,cell_area_um2,8135.19
+ceibo_iqc_1250,core_area_um2,17759.1
+ceibo_iqc_1250,die_area_um2,18347.9
+ceibo_iqc_1250,excepted_endpoints,242
+ceibo_iqc_1250,exceptions,17
+ceibo_iqc_1250,hold_slack_ns,0.009542
+ceibo_iqc_1250,max_delays_ns,0.8
+ceibo_iqc_1250,period_ns,0.8
+ceibo_iqc_1250,power_mw,58.0893
+ceibo_iqc_1250,setup_slack_ns,0.043079
+ceibo_iqc_1250,synth_cells,46685
+ceibo_iqc_1250,timed_endpoints,38874
+ceibo_iqc_1250,wire_length_um,329094
