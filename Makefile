@@ -1101,3 +1101,40 @@ test-g1250-alignment: $(G1250_DESIGN)
 	    else echo "$$test at $$period ns: passed"; fi; \
 	done; \
 	exit $$status
+
+# Power report
+# Power by class of cell and the SLVT cells by unit, from a release's sign-off
+# run (make power-report POWER_RELEASE=2.0 for the 1.25 GHz grade)
+.PHONY: power-report
+POWER_RELEASE ?= 1.1
+ifeq ($(POWER_RELEASE),1.0)
+POWER_VARIANT := base
+POWER_SIGNOFF_NAME := $(TOP)
+POWER_LIMITS ?= signoff/$(TOP).limits.toml
+POWER_DIR ?= $(BUILD)/power
+else ifeq ($(POWER_RELEASE),1.1)
+POWER_VARIANT := clip
+POWER_SIGNOFF_NAME := $(TOP)-clip
+POWER_LIMITS ?= signoff/$(TOP).limits.toml
+POWER_DIR ?= $(BUILD)/power-clip
+else ifeq ($(POWER_RELEASE),2.0)
+POWER_VARIANT := g1250
+POWER_SIGNOFF_NAME := $(TOP)_1250
+POWER_LIMITS ?= signoff/$(TOP)_1250.limits.toml
+POWER_DIR ?= $(BUILD)/power-1250
+else
+$(error POWER_RELEASE must be 1.0, 1.1 or 2.0, not $(POWER_RELEASE))
+endif
+POWER_RESULTS := $(abspath $(FLOW_WORK))/results/asap7/$(TOP)/$(POWER_VARIANT)
+POWER_ODB ?= $(POWER_RESULTS)/6_final.odb
+POWER_DEF ?= $(POWER_RESULTS)/6_final.def
+POWER_SIGNOFF ?= $(BUILD)/signoff/$(POWER_SIGNOFF_NAME)
+
+power-report:
+	@mkdir -p $(POWER_DIR)
+	ODB=$(POWER_ODB) CLOCK_NETWORK=$(POWER_DIR)/clock_network.txt \
+	    $(call pnr_script,scripts/clock_network.tcl,$(POWER_DIR)/clock_network.log)
+	tail -1 $(POWER_DIR)/clock_network.log
+	$(PYTHON) scripts/power_report.py --signoff $(POWER_SIGNOFF) --clock-network $(POWER_DIR)/clock_network.txt \
+	    --def $(POWER_DEF) --limits $(POWER_LIMITS) --title "release $(POWER_RELEASE) ($(POWER_VARIANT))" \
+	    --out $(POWER_DIR)/power_report.txt
