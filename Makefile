@@ -79,6 +79,8 @@ CHECK_LIBS := $(call slow_libs,L) $(call slow_libs,R) $(call slow_libs,SL) $(MAC
 FLOW_WORK := $(BUILD)/flow
 FLOW_RESULTS := $(abspath $(FLOW_WORK))/results/asap7/$(TOP)/$(FLOW_VARIANT)
 FLOW_LOGS := $(abspath $(FLOW_WORK))/logs/asap7/$(TOP)/$(FLOW_VARIANT)
+# The 1.25 GHz grade's layout, which the other grade's rules also read
+G1250_RESULTS := $(abspath $(FLOW_WORK))/results/asap7/$(TOP)/g1250
 ifeq ($(GRADE),1125)
 FLOW_INPUTS := $(sort $(filter-out flow/eco.tcl flow/eco_clip.tcl flow/%_1250.mk,$(shell find flow -type f))) $(CONSTRAINTS) tools/tools.mk
 else
@@ -376,7 +378,16 @@ doc/layout.png: $(PICTURE_ODB) $(PICTURE_DIR)/marked.txt scripts/layout_picture.
 	$(PYTHON) scripts/layout_picture.py $(PICTURE_DIR)/shapes.txt $@ --width $(PICTURE_WIDTH) \
 	    --marked-label "release 1.1 ECO cells"
 
-picture: doc/layout.png
+# The 1.25 GHz grade's final layout in the same style, with no cells marked
+G1250_PICTURE_DIR := $(BUILD)/picture-1250
+doc/layout_1250.png: $(G1250_RESULTS)/6_final.odb scripts/layout_picture.tcl scripts/layout_picture.py scripts/common.tcl
+	@mkdir -p $(G1250_PICTURE_DIR)
+	PICTURE_ODB=$(G1250_RESULTS)/6_final.odb PICTURE_SHAPES=$(G1250_PICTURE_DIR)/shapes.txt \
+	    $(call pnr_script,scripts/layout_picture.tcl,$(G1250_PICTURE_DIR)/shapes.log)
+	grep '^picture: ' $(G1250_PICTURE_DIR)/shapes.log
+	$(PYTHON) scripts/layout_picture.py $(G1250_PICTURE_DIR)/shapes.txt $@ --width $(PICTURE_WIDTH)
+
+picture: doc/layout.png doc/layout_1250.png
 
 # Own checks of the final layout
 
@@ -573,7 +584,6 @@ g1250-sources: $(G1250_DESIGN)
 # The grade's pins against release 1.1's final layout, position for position
 # on every edge, and the damaged copies of the grade's DEF that must fail
 .PHONY: check-g1250-pin-order test-g1250-pin-order
-G1250_RESULTS := $(abspath $(FLOW_WORK))/results/asap7/$(TOP)/g1250
 G1250_FINAL_DEF := $(G1250_RESULTS)/6_final.def
 G1250_PIN_ORDER_DIR := $(G1250_DIR)/pin_order
 COMPARE_PIN_ORDER = $(PYTHON) scripts/compare_pin_order.py --released $(CLIP_FINAL_DEF)
