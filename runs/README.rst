@@ -33,6 +33,10 @@ run    commit              stage reached        WNS (ps)  TNS (ps)  hold (ps)  o
 014    1bd5b9a             ECO, full sign-off   +33.9     0         +6.8       n/a       0      8,111     55,652
 015    1bd5b9a + changes   ECO, timing only     +22.6     0         +6.8       n/a       0 c    n/a       n/a
 016    3ce93e5             ECO, full sign-off   +33.9     0         +6.8       n/a       0      8,111     55,652
+017    13d4c5f             detailed route       +34.0 a   0         n/a        5         25     n/a       n/a
+018    724e72c             GDS, sign-off part   +43.1     0         +9.5       5         0 b    8,135     55,834
+019    724e72c             releases, GDS        n/a       n/a       n/a        3         0 b    n/a       n/a
+020    e83944f             full sign-off, PASS  +43.1     0         +9.5       5         0      8,135     55,834
 =====  ==================  ===================  ========  ========  =========  ========  =====  ========  ======
 
 a. The global router's own estimate. The run stopped before extraction.
@@ -74,3 +78,15 @@ run 014's figures; release 1.0's are run 012's. Before it, the same
 ``make signoff`` in a working copy of aa8cf26 with the testbench
 patch not yet committed gave the same two DEFs and SIGNOFF PASS for both; it
 decided nothing that run 016 does not show, so it has no row of its own.
+
+Runs 017 to 021 are the 1.25 GHz grade, ``ceibo_iqc_1250``, a new
+implementation of release 1.1's RTL at 800 ps (``017_g1250_census.rst``,
+``020_g1250_signoff.rst``). Run 017 stopped with 25 router markers at two
+SRAM pin edges, and run 018 is the same run with the reroute of marked nets,
+judged by the sign-off's timing, logic and layout groups. Run 019 rebuilt
+releases 1.0 and 1.1 from a clean clone of the commit that shares the
+period-parameterized constraints and the routing hook, and both DEFs are
+those of runs 011 and 014, so its row gives no figures of its own. Run 020
+is the grade's full sign-off of run 018's layout, which wrote the grade's
+row in ``signoff.csv``, with its own checks and hand-off.
+
