@@ -2,7 +2,8 @@ Ceibo-IQC integration notes
 ===========================
 
 ``ceibo_iqc`` is one flat ASAP7 block of 160.272 x 114.480 um, clocked by
-core_clk at 889 ps. It sits in the chip between the beamformer above it and
+core_clk at 889 ps, or at 800 ps in the 1.25 GHz grade, ``ceibo_iqc_1250``
+(release 2.0), which has the same outline and pins. It sits in the chip between the beamformer above it and
 the element compensators below it. The 513-bit pass-through bus enters on the
 north edge and leaves on the south edge two core_clk cycles later, straight
 below, and the tap port leaves on the south edge too. The loopback comes in on
@@ -17,14 +18,15 @@ The hand-off
 database. The views are written by sessions of the router from that database.
 The GDS and the chain list are copied from the same layout run, and the SPEF
 from the sign-off run of that layout, so all of them describe one layout.
-Release 1.0 is the default, and ``make handoff RELEASE=1.1`` writes release
-1.1, the clip ECO:
+Release 1.0 is the default, ``make handoff RELEASE=1.1`` writes release
+1.1, the clip ECO, and ``make handoff RELEASE=2.0`` the 1.25 GHz grade:
 
 =======  ==============================================  ================================  ======================
 release  layout (in build/flow/results/asap7/ceibo_iqc)  sign-off run                      views
 =======  ==============================================  ================================  ======================
 1.0      ``base/``                                       ``build/signoff/ceibo_iqc``       ``build/handoff``
 1.1      ``clip/``                                       ``build/signoff/ceibo_iqc-clip``  ``build/handoff-clip``
+2.0      ``g1250/``                                      ``build/signoff/ceibo_iqc_1250``  ``build/handoff-1250``
 =======  ==============================================  ================================  ======================
 
 ============================  ============================================================
@@ -224,7 +226,8 @@ Clocks
 =========  ==========  =====  ================================  ============
 clock      edge        layer  pin centre (um)                   period
 =========  ==========  =====  ================================  ============
-core_clk   north       M5     x = 80.124                        889 ps
+core_clk   north       M5     x = 80.124                        889 ps (2.0:
+                                                                  800 ps)
 lb_clk     west        M4     y = 56.748                        2 ns
 ring_clk   east        M6     y = 31.440                        10 ns
 scan_clk   east        M6     y = 74.640                        10 ns
@@ -286,6 +289,7 @@ pt_out_valid, pt_out_data        core_clk     0 to 400 ps for the wire and the s
                                               the flop below
 tap_valid, tap_addr, tap_data    core_clk     0 to 355 ps
 tap_ready                        core_clk     input arrives 0 to 534 ps after the edge
+                                              (0 to 445 ps in release 2.0)
 lb_valid, lb_data                lb_clk       input changes 0.2 to 1.0 ns after the
                                               rising edge at the lb_clk pin
 ring_in_*, ring_out_*            ring_clk     0 to 5 ns
@@ -341,7 +345,8 @@ core_rst_n, lb_rst_n and ring_rst_n are active low and asynchronous at the
 pins. Each must be held low for at least 100 ns, and each may be asserted alone
 (the specification gives the effect of each). They are synchronized inside the
 block, so the chip's reset controller needs no timing relation to the clocks,
-only clean edges. Inside, every path from a reset pin is bounded to 889 ps.
+only clean edges. Inside, every path from a reset pin is bounded to one
+core_clk period (889 ps, or 800 ps in release 2.0).
 
 Scan
 ----
