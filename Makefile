@@ -299,7 +299,7 @@ test-gating-g1250: $(G1250_DESIGN)
 
 # Release 1.0's RTL and bench are locked, so their coverage and mutants run in
 # make signoff, and CI runs those of the patched RTL (signoff-ci-clip).
-signoff-ci:
+signoff-ci: $(GRADE_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(GRADE_BUILD)/signoff-ci -j $(THREADS)
 
 early: $(PLACED_DEF) $(SYNTH_NETLIST)
@@ -732,16 +732,21 @@ $(G1250_CI_STEPS):
 	$(MAKE) --no-print-directory GRADE=1250 $(patsubst g1250-%,%,$@)
 
 # What CI runs. Every step runs, and the target fails if any failed.
-CI_STEPS := check-tools signoff-ci test-gating synth place check-placement test-check-placement equivalence early \
-	check-floorplan test-check-floorplan scan-shift test-scan-shift xcheck test-xcheck \
+# Release 1.0's bench through the sign-off command, its early sign-off on the
+# placed DEF and its four-state reset run are left to make signoff, whose full
+# sign-off and own checks cover them on the same sources and the final layout,
+# to keep CI near 20 minutes with the 1.25 GHz grade's steps.
+CI_STEPS := check-tools test-gating synth place check-placement test-check-placement equivalence \
+	check-floorplan test-check-floorplan scan-shift test-scan-shift test-xcheck \
 	check-cases signoff-ci-clip test-clip-probe test-gating-clip clip-synth clip-equivalence-synth \
 	$(G1250_CI_STEPS) test-g1250-alignment test-gating-g1250
 ci:
 	failed=; passed=0; count=0; \
 	for step in $(CI_STEPS); do \
 	    echo "=== $$step"; \
-	    count=$$((count + 1)); \
+	    count=$$((count + 1)); started=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed="$$failed $$step"; fi; \
+	    echo "=== $$step took $$(( $$(date +%s) - started )) s"; \
 	done; \
 	echo "$$passed passed, $$((count - passed)) failed"; \
 	if [ -n "$$failed" ]; then echo "CI failed:$$failed"; exit 1; fi; \
