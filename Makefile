@@ -514,6 +514,7 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
 	status=0; \
 	$(call signoff_release,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),g1250_,SCAN_NETLIST=$(FINAL_NETLIST)) \
 	$(MAKE) --no-print-directory check-g1250-pin-order || status=1; \
+	$(MAKE) --no-print-directory test-gating-g1250 || status=1; \
 	exit $$status
 endif
 
@@ -735,11 +736,13 @@ $(G1250_CI_STEPS):
 # Release 1.0's bench through the sign-off command, its early sign-off on the
 # placed DEF and its four-state reset run are left to make signoff, whose full
 # sign-off and own checks cover them on the same sources and the final layout,
-# to keep CI near 20 minutes with the 1.25 GHz grade's steps.
+# to keep CI near 20 minutes with the 1.25 GHz grade's steps. So are the
+# grade's four gate-only damaged copies at 799 ps (make test-gating-g1250),
+# since its RTL is release 1.1's, whose copies CI runs.
 CI_STEPS := check-tools test-gating synth place check-placement test-check-placement equivalence \
 	check-floorplan test-check-floorplan scan-shift test-scan-shift test-xcheck \
 	check-cases signoff-ci-clip test-clip-probe test-gating-clip clip-synth clip-equivalence-synth \
-	$(G1250_CI_STEPS) test-g1250-alignment test-gating-g1250
+	$(G1250_CI_STEPS) test-g1250-alignment
 ci:
 	failed=; passed=0; count=0; \
 	for step in $(CI_STEPS); do \
