@@ -37,6 +37,7 @@ run    commit              stage reached        WNS (ps)  TNS (ps)  hold (ps)  o
 018    724e72c             GDS, sign-off part   +43.1     0         +9.5       5         0 b    8,135     55,834
 019    724e72c             releases, GDS        n/a       n/a       n/a        3         0 b    n/a       n/a
 020    e83944f             full sign-off, PASS  +43.1     0         +9.5       5         0      8,135     55,834
+021    06ff30d             3 sign-offs, PASS    +43.1 d   0         +9.5 d     5 d       0      8,135 d   55,834 d
 =====  ==================  ===================  ========  ========  =========  ========  =====  ========  ======
 
 a. The global router's own estimate. The run stopped before extraction.
@@ -44,6 +45,8 @@ a. The global router's own estimate. The run stopped before extraction.
 b. The router's count only. The DRC deck did not run.
 
 c. The router's count after the ECO's incremental route. The DRC deck did not run.
+
+d. The 1.25 GHz grade's figures; releases 1.0 and 1.1 repeat runs 011 and 014.
 
 Each run took the flow and checks of its commit plus the changes that its
 record and the ones before it describe. Run 006 also held an RTL change to
@@ -88,5 +91,7 @@ releases 1.0 and 1.1 from a clean clone of the commit that shares the
 period-parameterized constraints and the routing hook, and both DEFs are
 those of runs 011 and 014, so its row gives no figures of its own. Run 020
 is the grade's full sign-off of run 018's layout, which wrote the grade's
-row in ``signoff.csv``, with its own checks and hand-off.
-
+row in ``signoff.csv``, with its own checks and hand-off. Run 021 rebuilt and signed off all
+three layouts from a clean checkout of 06ff30d with ``make signoff``
+(``021_three_layouts.rst``), and all three DEFs are those of runs 011, 014
+and 018.
