@@ -249,9 +249,9 @@ findings were fixed in the plan before the change was made.
 1.25 GHz speed grade
 --------------------
 
-The plan of the 1.25 GHz grade, release 1.1's function implemented anew with
-core_clk at 800 ps in the same outline and pins, was reviewed in the same way.
-Its three findings were fixed in the plan before the work started.
+The 1.25 GHz grade, release 1.1's function implemented anew with core_clk at
+800 ps in the same outline and pins, was reviewed in the same way before the
+work started, and its three findings were fixed in the specification.
 
 .. list-table::
    :header-rows: 1
