@@ -767,6 +767,7 @@ clean:
 # RELEASE=2.0), each with the run of its own sign-off.
 RELEASE ?= 1.0
 HANDOFF_SDC_NAME := $(TOP)
+HANDOFF_LIMITS := signoff/$(TOP).limits.toml
 # Every grade's constraints, since the grade of the hand-off is not make's
 HANDOFF_CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 ifeq ($(RELEASE),1.0)
@@ -781,6 +782,7 @@ else ifeq ($(RELEASE),2.0)
 HANDOFF_VARIANT := g1250
 HANDOFF_SIGNOFF_NAME := $(TOP)_1250
 HANDOFF_SDC_NAME := $(TOP)_1250
+HANDOFF_LIMITS := signoff/$(TOP)_1250.limits.toml
 HANDOFF_DIR := $(BUILD)/handoff-1250
 else
 $(error RELEASE must be 1.0, 1.1 or 2.0, not $(RELEASE))
@@ -1121,38 +1123,17 @@ test-g1250-alignment: $(G1250_DESIGN)
 	exit $$status
 
 # Power report
-# Power by class of cell and the SLVT cells by unit, from a release's sign-off
-# run (make power-report POWER_RELEASE=2.0 for the 1.25 GHz grade)
+# Power by class of cell and the SLVT cells by unit, from the sign-off run of
+# the release that RELEASE names, as for the hand-off (make power-report
+# RELEASE=2.0 for the 1.25 GHz grade)
 .PHONY: power-report
-POWER_RELEASE ?= 1.1
-ifeq ($(POWER_RELEASE),1.0)
-POWER_VARIANT := base
-POWER_SIGNOFF_NAME := $(TOP)
-POWER_LIMITS ?= signoff/$(TOP).limits.toml
-POWER_DIR ?= $(BUILD)/power
-else ifeq ($(POWER_RELEASE),1.1)
-POWER_VARIANT := clip
-POWER_SIGNOFF_NAME := $(TOP)-clip
-POWER_LIMITS ?= signoff/$(TOP).limits.toml
-POWER_DIR ?= $(BUILD)/power-clip
-else ifeq ($(POWER_RELEASE),2.0)
-POWER_VARIANT := g1250
-POWER_SIGNOFF_NAME := $(TOP)_1250
-POWER_LIMITS ?= signoff/$(TOP)_1250.limits.toml
-POWER_DIR ?= $(BUILD)/power-1250
-else
-$(error POWER_RELEASE must be 1.0, 1.1 or 2.0, not $(POWER_RELEASE))
-endif
-POWER_RESULTS := $(abspath $(FLOW_WORK))/results/asap7/$(TOP)/$(POWER_VARIANT)
-POWER_ODB ?= $(POWER_RESULTS)/6_final.odb
-POWER_DEF ?= $(POWER_RESULTS)/6_final.def
-POWER_SIGNOFF ?= $(BUILD)/signoff/$(POWER_SIGNOFF_NAME)
+POWER_DIR ?= $(HANDOFF_DIR)/power
 
 power-report:
 	@mkdir -p $(POWER_DIR)
-	ODB=$(POWER_ODB) CLOCK_NETWORK=$(POWER_DIR)/clock_network.txt \
+	ODB=$(HANDOFF_ODB) CLOCK_NETWORK=$(POWER_DIR)/clock_network.txt \
 	    $(call pnr_script,scripts/clock_network.tcl,$(POWER_DIR)/clock_network.log)
 	tail -1 $(POWER_DIR)/clock_network.log
-	$(PYTHON) scripts/power_report.py --signoff $(POWER_SIGNOFF) --clock-network $(POWER_DIR)/clock_network.txt \
-	    --def $(POWER_DEF) --limits $(POWER_LIMITS) --title "release $(POWER_RELEASE) ($(POWER_VARIANT))" \
+	$(PYTHON) scripts/power_report.py --signoff $(HANDOFF_SIGNOFF) --clock-network $(POWER_DIR)/clock_network.txt \
+	    --def $(HANDOFF_DEF) --limits $(HANDOFF_LIMITS) --title "release $(RELEASE) ($(HANDOFF_VARIANT))" \
 	    --out $(POWER_DIR)/power_report.txt
