@@ -1,0 +1,3 @@
+# The PINS section cut short
+# expect: FAIL the pin order comparison could not run
+/^END PINS/d
