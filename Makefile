@@ -38,8 +38,21 @@ ORFS_VARIANT := FLOW_VARIANT=$(FLOW_VARIANT)
 # and the floorplan check's ceiling follows by one point, as for release 1.1.
 CHECK_UTILIZATION_CEILING := 62
 XCHECK_PLUSARGS := +core_period_ns=0.8
+else ifeq ($(GRADE),compact)
+# The compact derivative: release 1.1's synthesis and sources in a smaller
+# outline, with its own layout settings and build folders
+GRADE_BUILD := $(BUILD)/compact
+GRADE_NAME := $(TOP)_compact
+GRADE_DESIGN := $(GRADE_BUILD)/design.json
+GRADE_SOURCES := $(GRADE_DESIGN)
+FLOW_VARIANT := compact
+FLOW_CONFIG := flow/config_compact.mk
+ORFS_VARIANT := FLOW_VARIANT=$(FLOW_VARIANT)
+# Release 1.1's netlist with its SRAMs is 59.3% of the smaller core at
+# synthesis, about 69% once placed and repaired, and the spares add one point.
+CHECK_UTILIZATION_CEILING := 71
 else
-$(error GRADE must be 1125 or 1250, not $(GRADE))
+$(error GRADE must be 1125, 1250 or compact, not $(GRADE))
 endif
 STAMPS := $(GRADE_BUILD)/stamps
 
@@ -49,11 +62,17 @@ RTL_PARAMETERS ?=
 ifeq ($(GRADE),1125)
 RTL := $(RELEASED_RTL)
 CONSTRAINTS := $(filter-out constraints/$(TOP)_1250.%,$(sort $(wildcard constraints/*.sdc)))
-else
+FLOW_SDC := constraints/$(TOP).flow.sdc
+else ifeq ($(GRADE),1250)
 RTL := $(addprefix $(GRADE_BUILD)/,$(RELEASED_RTL))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+FLOW_SDC := constraints/$(TOP)_1250.flow.sdc
+else
+# The 1.125 GHz constraints, on release 1.1's patched copy of the RTL
+RTL := $(addprefix $(BUILD)/clip/,$(RELEASED_RTL))
+CONSTRAINTS := $(filter-out constraints/$(TOP)_1250.%,$(sort $(wildcard constraints/*.sdc)))
+FLOW_SDC := constraints/$(TOP).flow.sdc
 endif
-FLOW_SDC := constraints/$(GRADE_NAME).flow.sdc
 SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
 
 # Kit views
@@ -68,8 +87,13 @@ slow_libs = $(KIT_LIB)/asap7sc7p5t_AO_$(1)VT_SS_nldm_211120.lib.gz $(KIT_LIB)/as
 	$(KIT_LIB)/asap7sc7p5t_OA_$(1)VT_SS_nldm_211120.lib.gz $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(1)VT_SS_nldm_211120.lib.gz \
 	$(KIT_LIB)/asap7sc7p5t_SEQ_$(1)VT_SS_nldm_220123.lib
 
-# Synthesis maps to LVT and RVT. SLVT is left to the flow's repair.
+# Synthesis maps to LVT and RVT. SLVT is left to the flow's repair. The
+# compact derivative takes release 1.1's synthesis as it is.
+ifeq ($(GRADE),compact)
+SYNTH_DIR := $(BUILD)/clip/synth
+else
 SYNTH_DIR := $(GRADE_BUILD)/synth
+endif
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_CELL_LIBS := $(call slow_libs,L) $(call slow_libs,R)
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFF*_ASAP7_75t_R DHL*_ASAP7_75t_R DLL*_ASAP7_75t_R
@@ -81,10 +105,15 @@ FLOW_RESULTS := $(abspath $(FLOW_WORK))/results/asap7/$(TOP)/$(FLOW_VARIANT)
 FLOW_LOGS := $(abspath $(FLOW_WORK))/logs/asap7/$(TOP)/$(FLOW_VARIANT)
 # The 1.25 GHz grade's layout, which the other grade's rules also read
 G1250_RESULTS := $(abspath $(FLOW_WORK))/results/asap7/$(TOP)/g1250
+# Files of the compact derivative alone leave the other layouts' inputs as
+# they were.
+COMPACT_FLOW_FILES := flow/%_compact.mk flow/%_compact.tcl flow/%_compact.def flow/spare_cells.tcl
 ifeq ($(GRADE),1125)
-FLOW_INPUTS := $(sort $(filter-out flow/eco.tcl flow/eco_clip.tcl flow/%_1250.mk,$(shell find flow -type f))) $(CONSTRAINTS) tools/tools.mk
+FLOW_INPUTS := $(sort $(filter-out flow/eco.tcl flow/eco_clip.tcl flow/%_1250.mk $(COMPACT_FLOW_FILES),$(shell find flow -type f))) $(CONSTRAINTS) tools/tools.mk
+else ifeq ($(GRADE),1250)
+FLOW_INPUTS := $(sort $(filter-out flow/eco.tcl flow/eco_clip.tcl $(COMPACT_FLOW_FILES),$(shell find flow -type f))) $(CONSTRAINTS) tools/tools.mk
 else
-FLOW_INPUTS := $(sort $(filter-out flow/eco.tcl flow/eco_clip.tcl,$(shell find flow -type f))) $(CONSTRAINTS) tools/tools.mk
+FLOW_INPUTS := $(sort $(filter-out flow/eco.tcl flow/eco_clip.tcl flow/%_1250.mk,$(shell find flow -type f))) $(CONSTRAINTS) tools/tools.mk
 endif
 PLACE_STAGE ?= 3_5_place_dp
 FLOORPLAN_ODB := $(FLOW_RESULTS)/2_floorplan.odb
@@ -101,7 +130,11 @@ ORFS_KEEP_SYNTH = -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sd
 
 # Equivalence
 EQ_DIR := $(GRADE_BUILD)/eq
+ifeq ($(GRADE),compact)
+REFERENCE := $(BUILD)/clip/eq/reference.v
+else
 REFERENCE := $(EQ_DIR)/reference.v
+endif
 INSERTED_OUTPUTS := scan_out
 EQ_LIBS := $(CHECK_LIBS)
 
@@ -113,13 +146,10 @@ endef
 
 .PHONY: all check-tools synth synth-units floorplan place equivalence equivalence-synth early signoff-ci check-placement test-check-placement \
 	check-floorplan test-check-floorplan ci signoff clean FORCE cts route eco finish picture own-checks test-own-checks \
-	check-clock-targets check-gating check-vt check-floorplan-final
+	check-clock-targets check-gating check-vt check-floorplan-final check-spare-cells test-check-spare-cells
 all: place
 
 # Synthesis
-
-$(STAMPS)/synth.sha: $(GRADE_SOURCES) FORCE
-	$(call content_stamp,$(GRADE_DESIGN) $(RTL) $(CONSTRAINTS) $(SYNTH_TOOL_INPUTS),$(SYNTH_CELL_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE) $(RTL_PARAMETERS) $(SYNTH_EFFORT))
 
 SYNTH_ENV = SYNTH_TOP=$(TOP) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_RTL="$(RTL)" SYNTH_PARAMETERS="$(subst =, ,$(RTL_PARAMETERS))" \
@@ -127,6 +157,10 @@ SYNTH_ENV = SYNTH_TOP=$(TOP) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFOR
 	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEFS="$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef" \
 	SYNTH_MACRO_LEFS="$(MACRO_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_SDC=$(FLOW_SDC) SYNTH_SDC_DIR=/opt/signoff
+
+ifneq ($(GRADE),compact)
+$(STAMPS)/synth.sha: $(GRADE_SOURCES) FORCE
+	$(call content_stamp,$(GRADE_DESIGN) $(RTL) $(CONSTRAINTS) $(SYNTH_TOOL_INPUTS),$(SYNTH_CELL_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE) $(RTL_PARAMETERS) $(SYNTH_EFFORT))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	rm -rf $(SYNTH_DIR)/stages
@@ -144,6 +178,8 @@ $(SYNTH_DIR)/cells_by_unit.txt: $(STAMPS)/synth.sha
 
 synth-units: $(SYNTH_DIR)/cells_by_unit.txt
 	cat $<
+
+endif
 
 synth: $(SYNTH_NETLIST)
 
@@ -198,11 +234,20 @@ test-check-placement: $(PLACED_ODB)
 	done
 
 # The layout's own check of the floorplan and scan targets, and its bad cases
-FLOORPLAN_CHECK_ENV = OPENROAD_EXE=$(OPENROAD) FLOW_HOME=$(FLOW_HOME) DEF=$(PLACED_DEF) CHAINS=$(FLOW_RESULTS)/chains.txt
+FLOORPLAN_CHECK_ENV = OPENROAD_EXE=$(OPENROAD) FLOW_HOME=$(FLOW_HOME) DEF=$(PLACED_DEF) CHAINS=$(FLOW_RESULTS)/chains.txt \
+	$(FLOORPLAN_CHECK_GEOMETRY)
+# The compact derivative's settings follow the released ones
+ifeq ($(GRADE),compact)
+FLOORPLAN_CHECK_CONFIG := "flow/config.mk flow/config_compact.mk"
+FLOORPLAN_CHECK_GEOMETRY := IQC_GEOMETRY=flow/geometry_compact.tcl UTILIZATION_CEILING=$(CHECK_UTILIZATION_CEILING)
+else
+FLOORPLAN_CHECK_CONFIG := flow/config.mk
+FLOORPLAN_CHECK_GEOMETRY :=
+endif
 OPENROAD ?= openroad
 
 check-floorplan: $(PLACED_DEF)
-	$(FLOORPLAN_CHECK_ENV) FLOW_CONFIG=flow/config.mk $(OPENROAD) -exit scripts/check_floorplan.tcl > $(GRADE_BUILD)/check_floorplan.log 2>&1 \
+	$(FLOORPLAN_CHECK_ENV) FLOW_CONFIG=$(FLOORPLAN_CHECK_CONFIG) $(OPENROAD) -exit scripts/check_floorplan.tcl > $(GRADE_BUILD)/check_floorplan.log 2>&1 \
 	    || { grep '^FAIL' $(GRADE_BUILD)/check_floorplan.log; tail -5 $(GRADE_BUILD)/check_floorplan.log; exit 1; }
 	tail -1 $(GRADE_BUILD)/check_floorplan.log
 
@@ -211,9 +256,11 @@ test-check-floorplan: $(PLACED_DEF)
 
 # Equivalence of the last netlist of the flow with the RTL
 
+ifneq ($(GRADE),compact)
 $(REFERENCE): $(STAMPS)/synth.sha
 	mkdir -p $(EQ_DIR)
 	$(call reference,$@,$(CHECK_LIBS)) > $(EQ_DIR)/reference.log 2>&1 || { tail -20 $(EQ_DIR)/reference.log; exit 1; }
+endif
 
 equivalence: $(PLACED_NETLIST) $(REFERENCE) $(SYNTH_NETLIST)
 	INSERTED_OUTPUTS="$(INSERTED_OUTPUTS)" THREADS=$(THREADS) WALL_S=$(EQUIVALENCE_WALL_S) \
@@ -400,7 +447,7 @@ CHECK_DEF ?= $(FINAL_DEF)
 CHECK_CHAINS ?= $(FLOW_RESULTS)/chains.txt
 CHECK_UTILIZATION_CEILING ?=
 CHECK_LISTED_CELLS ?=
-CLOCK_CHECK_ENV = FLOW_HOME=$(FLOW_HOME) ODB=$(CHECK_ODB) SPEF=$(CHECK_SPEF) SDC=constraints/$(GRADE_NAME).func.sdc \
+CLOCK_CHECK_ENV = FLOW_HOME=$(FLOW_HOME) ODB=$(CHECK_ODB) SPEF=$(CHECK_SPEF) SDC=$(FLOW_SDC:.flow.sdc=.func.sdc) \
 	LISTED_CELLS=$(CHECK_LISTED_CELLS)
 
 check-clock-targets: $(CHECK_ODB) $(CHECK_SPEF)
@@ -425,9 +472,32 @@ check-vt: $(CHECK_ODB)
 	ODB=$(CHECK_ODB) $(call pnr_script,scripts/check_vt.tcl,$(CHECK_DIR)/check_vt.log)
 	tail -1 $(CHECK_DIR)/check_vt.log
 
+# Spare cells: content, count, spread, ties and isolation
+check-spare-cells: $(CHECK_ODB)
+	@mkdir -p $(CHECK_DIR)
+	ODB=$(CHECK_ODB) REPORT=$(CHECK_DIR)/spare_cells.txt \
+	    $(call pnr_script,scripts/check_spare_cells.tcl,$(CHECK_DIR)/check_spare_cells.log)
+	tail -1 $(CHECK_DIR)/check_spare_cells.log
+
+# Each case damages the layout in the check's own session, and the check must
+# fail with the message that the case names.
+test-check-spare-cells: $(CHECK_ODB)
+	@mkdir -p $(CHECK_DIR)/spare_cases
+	@for case in tests/cases/spare_cells/*.tcl; do \
+	    name=$$(basename $$case .tcl); \
+	    expected=$$(sed -n 's/^# expect: //p' $$case); \
+	    [ -n "$$expected" ] || { echo "$$name: no '# expect:' line"; exit 1; }; \
+	    log=$(CHECK_DIR)/spare_cases/$$name.log; \
+	    if ODB=$(CHECK_ODB) CHECK_DAMAGE=$$case $(PNR_EXE) -exit -no_splash scripts/check_spare_cells.tcl > $$log 2>&1; then \
+	        echo "$$name: the check passed a bad input"; exit 1; \
+	    fi; \
+	    grep -q "^FAIL $$expected" $$log || { echo "$$name: no 'FAIL $$expected' in $$log"; exit 1; }; \
+	    echo "$$name: failed as expected"; \
+	done
+
 check-floorplan-final: $(CHECK_DEF)
 	@mkdir -p $(CHECK_DIR)
-	$(FLOORPLAN_CHECK_ENV) DEF=$(CHECK_DEF) CHAINS=$(CHECK_CHAINS) UTILIZATION_CEILING=$(CHECK_UTILIZATION_CEILING) FLOW_CONFIG=flow/config.mk \
+	$(FLOORPLAN_CHECK_ENV) DEF=$(CHECK_DEF) CHAINS=$(CHECK_CHAINS) UTILIZATION_CEILING=$(CHECK_UTILIZATION_CEILING) FLOW_CONFIG=$(FLOORPLAN_CHECK_CONFIG) \
 	    $(OPENROAD) -exit scripts/check_floorplan.tcl > $(CHECK_DIR)/check_floorplan.log 2>&1 \
 	    || { grep '^FAIL' $(CHECK_DIR)/check_floorplan.log; tail -5 $(CHECK_DIR)/check_floorplan.log; exit 1; }
 	tail -1 $(CHECK_DIR)/check_floorplan.log
@@ -537,13 +607,13 @@ CLIP_PATCHES := $(sort $(wildcard eco/*.patch))
 CLIP_CASES := workload settings single saturate
 CLIP_FROZEN_SOURCES := $(sort $(shell find rtl tb model $(addprefix tests/cases/,$(CLIP_CASES)) -type f -not -name '*.pyc'))
 CLIP_DESIGN := $(CLIP_DIR)/design.json
-CLIP_RTL = $(addprefix $(CLIP_DIR)/,$(RTL))
+CLIP_RTL = $(addprefix $(CLIP_DIR)/,$(RELEASED_RTL))
 CLIP_SIGNOFF_CONFIG := signoff/$(TOP)_clip.toml
 
-$(STAMPS)/clip_sources.sha: FORCE
+$(BUILD)/stamps/clip_sources.sha: FORCE
 	$(call content_stamp,$(CLIP_PATCHES) $(CLIP_FROZEN_SOURCES) design.json scripts/patched_design.py,$(CLIP_PATCHES))
 
-$(CLIP_DESIGN): $(STAMPS)/clip_sources.sha
+$(CLIP_DESIGN): $(BUILD)/stamps/clip_sources.sha
 	rm -rf $(CLIP_DIR)/rtl $(CLIP_DIR)/tb $(CLIP_DIR)/model $(CLIP_DIR)/tests
 	mkdir -p $(CLIP_DIR)/tests/cases
 	cp -r rtl tb model $(CLIP_DIR)/
@@ -619,10 +689,10 @@ check-cases: $(CLIP_DESIGN)
 CLIP_SYNTH_DIR := $(CLIP_DIR)/synth
 CLIP_SYNTH_NETLIST := $(CLIP_SYNTH_DIR)/$(TOP).v
 
-$(STAMPS)/clip_synth.sha: $(CLIP_DESIGN) FORCE
+$(BUILD)/stamps/clip_synth.sha: $(CLIP_DESIGN) FORCE
 	$(call content_stamp,$(CLIP_DESIGN) $(CLIP_RTL) $(CONSTRAINTS) $(SYNTH_TOOL_INPUTS),$(SYNTH_CELL_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE) $(RTL_PARAMETERS) $(SYNTH_EFFORT))
 
-$(CLIP_SYNTH_NETLIST): $(STAMPS)/clip_synth.sha
+$(CLIP_SYNTH_NETLIST): $(BUILD)/stamps/clip_synth.sha
 	rm -rf $(CLIP_SYNTH_DIR)/stages
 	mkdir -p $(CLIP_SYNTH_DIR)
 	$(SYNTH_ENV) SYNTH_RTL="$(CLIP_RTL)" SYNTH_OUT=$(CLIP_SYNTH_DIR) $(call synthesize,$(CLIP_SYNTH_DIR))
@@ -633,7 +703,7 @@ clip-synth: $(CLIP_SYNTH_NETLIST)
 CLIP_EQ_DIR := $(CLIP_DIR)/eq
 CLIP_REFERENCE := $(CLIP_EQ_DIR)/reference.v
 
-$(CLIP_REFERENCE): $(STAMPS)/clip_synth.sha
+$(CLIP_REFERENCE): $(BUILD)/stamps/clip_synth.sha
 	mkdir -p $(CLIP_EQ_DIR)
 	$(call reference,$@,$(CHECK_LIBS),$(CLIP_RTL)) > $(CLIP_EQ_DIR)/reference.log 2>&1 || { tail -20 $(CLIP_EQ_DIR)/reference.log; exit 1; }
 
@@ -694,10 +764,10 @@ clip-except: $(CLIP_RESULTS)/frozen_except.toml
 check-clip-except: $(CLIP_RESULTS)/frozen_except.toml
 	cmp -s $< $(CLIP_EXCEPT) || { echo "$(CLIP_EXCEPT) differs from the ECO's plan: make clip-except"; exit 1; }
 
-$(STAMPS)/clip_eco.sha: $(FINAL_ODB) $(CLIP_EDITS) FORCE
+$(BUILD)/stamps/clip_eco.sha: $(FINAL_ODB) $(CLIP_EDITS) FORCE
 	$(call content_stamp,$(FINAL_ODB) $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/chains.txt $(CLIP_EDITS) $(CLIP_ECO_SCRIPT) $(FLOW_INPUTS),$(CLIP_ECO_OPTIONS))
 
-$(CLIP_ECO_ODB): $(STAMPS)/clip_eco.sha
+$(CLIP_ECO_ODB): $(BUILD)/stamps/clip_eco.sha
 	rm -f $(CLIP_RESULTS)/6_* $(CLIP_RESULTS)/chains.txt
 	cp $(FINAL_ODB) $(CLIP_RESULTS)/6_0_start.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(CLIP_RESULTS)/6_0_start.sdc
@@ -717,6 +787,64 @@ $(CLIP_FINAL_ODB) $(CLIP_FINAL_DEF) $(CLIP_FINAL_NETLIST) $(CLIP_FINAL_SPEF) $(C
 	    || { tail -20 $(CLIP_LOGS)/6_finish.log; exit 1; }
 
 clip-finish: $(CLIP_FINAL_DEF) $(CLIP_FINAL_GDS)
+
+# The compact derivative: release 1.1's sources and synthesis in a smaller
+# outline. Its design description is release 1.1's with its own layout settings.
+COMPACT_DIR := $(BUILD)/compact
+COMPACT_DESIGN := $(COMPACT_DIR)/design.json
+COMPACT_RESULTS := $(abspath $(FLOW_WORK))/results/asap7/$(TOP)/compact
+COMPACT_PIN_REFERENCE := flow/reference_pins_compact.def
+
+$(BUILD)/stamps/compact_design.sha: $(CLIP_DESIGN) FORCE
+	$(call content_stamp,$(CLIP_DESIGN) design.json scripts/patched_design.py,flow/config_compact.mk)
+
+$(COMPACT_DESIGN): $(BUILD)/stamps/compact_design.sha
+	mkdir -p $(@D)
+	$(PYTHON) scripts/patched_design.py design.json --prefix $(CLIP_DIR) --out $@ --flow-config flow/config_compact.mk
+
+.PHONY: compact-sources compact-pin-reference check-compact-pin-reference
+compact-sources: $(COMPACT_DESIGN)
+
+# Release 1.1's pins, which the derivative's pin step follows, are a committed
+# excerpt of its final DEF, so that the derivative builds without release
+# 1.1's layout. make signoff compares the excerpt with the rebuilt layout.
+compact-pin-reference: $(CLIP_FINAL_DEF)
+	$(PYTHON) scripts/def_pins.py $< --source "release 1.1's final DEF" > $(COMPACT_PIN_REFERENCE)
+
+check-compact-pin-reference: $(CLIP_FINAL_DEF)
+	$(PYTHON) scripts/def_pins.py $< --source "release 1.1's final DEF" | cmp -s - $(COMPACT_PIN_REFERENCE) \
+	    || { echo "$(COMPACT_PIN_REFERENCE) differs from release 1.1's final DEF: make compact-pin-reference"; exit 1; }
+	@echo "$(COMPACT_PIN_REFERENCE) matches release 1.1's final DEF"
+
+# The derivative's pins against release 1.1's: edge, layer, size and order on
+# every edge, with positions free. It reads the committed excerpt of release
+# 1.1's DEF, which CI has without that layout, and runs on the placed DEF too
+# (COMPACT_PIN_DEF=$(COMPACT_RESULTS)/3_5_place_dp.def).
+.PHONY: check-compact-pin-order test-compact-pin-order
+COMPACT_PIN_DEF ?= $(COMPACT_RESULTS)/6_final.def
+COMPACT_PIN_ORDER_DIR := $(COMPACT_DIR)/pin_order
+COMPARE_PIN_ORDER_ONLY = $(PYTHON) scripts/compare_pin_order.py --order-only --released $(COMPACT_PIN_REFERENCE)
+
+check-compact-pin-order:
+	@mkdir -p $(COMPACT_PIN_ORDER_DIR)
+	$(COMPARE_PIN_ORDER_ONLY) --layout $(COMPACT_PIN_DEF) --table $(COMPACT_PIN_ORDER_DIR)/pin_order.txt
+
+test-compact-pin-order:
+	@mkdir -p $(COMPACT_PIN_ORDER_DIR)
+	@for case in tests/cases/pin_order_compact/*.sed; do \
+	    name=$$(basename $$case .sed); \
+	    expected=$$(sed -n 's/^# expect: //p' $$case); \
+	    [ -n "$$expected" ] || { echo "$$name: no '# expect:' line"; exit 1; }; \
+	    damaged=$(COMPACT_PIN_ORDER_DIR)/$$name.def; log=$(COMPACT_PIN_ORDER_DIR)/$$name.log; \
+	    sed -f $$case $(COMPACT_PIN_DEF) > $$damaged; \
+	    ! cmp -s $$damaged $(COMPACT_PIN_DEF) || { echo "$$name: the case changes nothing in the DEF"; exit 1; }; \
+	    if $(COMPARE_PIN_ORDER_ONLY) --layout $$damaged > $$log 2>&1; then \
+	        echo "$$name: the comparison passed a bad input"; exit 1; \
+	    fi; \
+	    grep -Eq "^$$expected" $$log || { echo "$$name: no line '$$expected' in $$log"; exit 1; }; \
+	    echo "$$name: failed as expected: $$(grep -E "^$$expected" $$log | head -1)"; \
+	    rm -f $$damaged; \
+	done
 
 # The machine's tools, which no package provides
 check-tools:

@@ -147,10 +147,11 @@ proc buffered_nets { net } {
     foreach iterm [$current getITerms] {
       set inst [$iterm getInst]
       set master_name [[$inst getMaster] getName]
-      if { [$iterm getIoType] ne "INPUT" || ![regexp {^(BUF|HB|INV)} $master_name] } {
+      # Timing repair also buffers with the clock inverters (CKINVDC)
+      if { [$iterm getIoType] ne "INPUT" || ![regexp {^(BUF|HB|INV|CKINV)} $master_name] } {
         continue
       }
-      set next_parity [expr { [string match "INV*" $master_name] ? 1 - $parity : $parity }]
+      set next_parity [expr { [regexp {^(CK)?INV} $master_name] ? 1 - $parity : $parity }]
       foreach output [$inst getITerms] {
         set next [$output getNet]
         if { [$output getIoType] ne "OUTPUT" || $next eq "NULL" || [dict exists $reached [$next getName]] } {
@@ -283,8 +284,10 @@ proc run_checks { } {
     }
     judge "$name has a keep-out of about $::iqc_halo um" $halo_ok
 
-    judge "$name leaves room for the pass-through rows" \
-      [expr { $lly - $core_lly >= $::iqc_edge_room_min && $core_ury - $ury >= $::iqc_edge_room_min }]
+    set keepout [expr { [info exists ::iqc_edge_room_counts_keepout] && $::iqc_edge_room_counts_keepout ? $::iqc_halo : 0.0 }]
+    set room [expr { min($lly - $core_lly, $core_ury - $ury) - $keepout }]
+    judge "$name leaves room for the pass-through rows" [expr { $room >= $::iqc_edge_room_min - 1e-6 }] \
+      [format "(%.2f um)" $room]
   }
 
   # Keep-outs are free of cells once the cells stand on rows. A global
@@ -565,14 +568,21 @@ proc run_checks { } {
     "([llength $broken], such as [lrange $broken 0 2])"
   judge "no chain ends on a synchronizer's first stage" [expr { [llength $sync_ends] == 0 }] "($sync_ends)"
 
+  # Spare flops stay off the chains until an ECO uses them.
   set unlisted {}
+  set spares 0
   foreach inst [$block getInsts] {
-    if { [regexp {^SDF} [[$inst getMaster] getName]] && ![dict exists $listed [$inst getName]] } {
+    if { ![regexp {^SDF} [[$inst getMaster] getName]] || [dict exists $listed [$inst getName]] } {
+      continue
+    }
+    if { [string match spare_* [$inst getName]] } {
+      incr spares
+    } else {
       lappend unlisted [$inst getName]
     }
   }
   judge "every scan flop on a chain" [expr { [llength $unlisted] == 0 }] \
-    "([llength $unlisted], such as [lrange $unlisted 0 2])"
+    "([llength $unlisted], such as [lrange $unlisted 0 2]; $spares spare flops off the chains)"
   set plain {}
   foreach inst [$block getInsts] {
     if { [regexp {^DFF} [[$inst getMaster] getName]] } {
