@@ -33,7 +33,6 @@ set neighbour_gap_max 17.5
 
 # Clock regions
 set region_names { ingress correlate despread solve taps config ungated }
-set region_groups_min 1
 set nearest_flops 16
 set clock_ports { core_clk lb_clk ring_clk scan_clk }
 
@@ -277,7 +276,7 @@ proc check_spares { } {
     foreach inst $members {
       set master_name [[$inst getMaster] getName]
       foreach iterm [$inst getITerms] {
-        if { [[$iterm getMTerm] getSigType] ne "SIGNAL" } {
+        if { [[$iterm getMTerm] getSigType] ni { SIGNAL CLOCK } } {
           continue
         }
         set pin "[$inst getName]/[[$iterm getMTerm] getName]"
@@ -553,18 +552,35 @@ proc check_spares { } {
     dict set group_regions $group $winner
     dict incr region_groups $winner
   }
+  # Every region's flops must have a group within reach, whatever the count
+  # of groups that the majority gives the region.
+  set reach [dict create]
+  foreach region $::region_names {
+    dict set reach $region 0.0
+  }
+  foreach flop $flops {
+    lassign $flop x y region
+    set nearest 1e9
+    dict for { group centre } $centres {
+      lassign $centre gx gy
+      set nearest [expr { min($nearest, hypot($x - $gx, $y - $gy)) }]
+    }
+    if { ![dict exists $reach $region] || $nearest > [dict get $reach $region] } {
+      dict set reach $region $nearest
+    }
+  }
   set region_misses {}
   set region_text {}
-  dict for { region count } $region_groups {
-    lappend region_text "$region $count"
+  dict for { region distance } $reach {
+    lappend region_text [format "%s %d groups, flops within %.1f um" $region [dict get $region_groups $region] $distance]
     if { $region ni $::region_names } {
       lappend region_misses "$region is no clock region"
-    } elseif { $count < $::region_groups_min } {
-      lappend region_misses "$region $count"
+    } elseif { $distance > $::site_distance_max } {
+      lappend region_misses [format "%s %.1f um" $region $distance]
     }
   }
   judge "regions" [expr { [llength $region_misses] == 0 }] \
-    "([join $region_text {, }], at least $::region_groups_min each[expr {
+    "([join $region_text {, }], at most $::site_distance_max um[expr {
       [llength $region_misses] ? ", wrong: [offenders $region_misses]" : "" }])"
 
   # Report
