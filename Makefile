@@ -503,6 +503,9 @@ check-floorplan-final: $(CHECK_DEF)
 	tail -1 $(CHECK_DIR)/check_floorplan.log
 
 OWN_CHECKS := check-clock-targets check-gating check-vt check-floorplan-final
+ifeq ($(GRADE),compact)
+OWN_CHECKS += check-spare-cells
+endif
 own-checks:
 	failed=; \
 	for check in $(OWN_CHECKS); do \
@@ -574,6 +577,19 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST) $(CLIP_FINAL_DEF) $(CLIP_FIN
 	$(MAKE) --no-print-directory check-clip-except || status=1; \
 	$(call signoff_release,$(CLIP_SIGNOFF_CONFIG),$(CLIP_SIGNOFF_OUT),clip_,$(CLIP_OWN_CHECK_VARIABLES)) \
 	$(MAKE) --no-print-directory GRADE=1250 signoff || status=1; \
+	$(MAKE) --no-print-directory check-compact-pin-reference || status=1; \
+	$(MAKE) --no-print-directory GRADE=compact signoff || status=1; \
+	exit $$status
+else ifeq ($(GRADE),compact)
+# The compact derivative. Its sign-off compares the pins with release 1.1's
+# final layout, which the derivative's own make does not build.
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
+	@test -f $(CLIP_FINAL_DEF) || { echo "release 1.1's final layout is missing: make clip-finish"; exit 1; }
+	status=0; \
+	$(call signoff_release,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),compact_,SCAN_NETLIST=$(FINAL_NETLIST)) \
+	$(MAKE) --no-print-directory check-compact-pin-order || status=1; \
+	$(MAKE) --no-print-directory test-compact-pin-order || status=1; \
+	$(MAKE) --no-print-directory test-check-spare-cells || status=1; \
 	exit $$status
 else
 # The 1.25 GHz grade. Its sign-off compares the pins with release 1.1's final
@@ -860,6 +876,17 @@ G1250_CI_STEPS := g1250-signoff-ci g1250-synth g1250-place g1250-equivalence
 $(G1250_CI_STEPS):
 	$(MAKE) --no-print-directory GRADE=1250 $(patsubst g1250-%,%,$@)
 
+# The compact derivative's steps in CI: its layout through placement on
+# release 1.1's synthesis, which CI builds already, with the floorplan check,
+# the pin order against release 1.1 and its damaged copies, and equivalence
+COMPACT_CI_STEPS := compact-place compact-check-floorplan compact-pin-order compact-equivalence
+.PHONY: $(COMPACT_CI_STEPS)
+compact-place compact-check-floorplan compact-equivalence:
+	$(MAKE) --no-print-directory GRADE=compact $(patsubst compact-%,%,$@)
+
+compact-pin-order:
+	$(MAKE) --no-print-directory check-compact-pin-order test-compact-pin-order COMPACT_PIN_DEF=$(COMPACT_RESULTS)/3_5_place_dp.def
+
 # What CI runs. Every step runs, and the target fails if any failed.
 # Release 1.0's bench through the sign-off command, its early sign-off on the
 # placed DEF and its four-state reset run are left to make signoff, whose full
@@ -870,7 +897,7 @@ $(G1250_CI_STEPS):
 CI_STEPS := check-tools test-gating synth place check-placement test-check-placement equivalence \
 	check-floorplan test-check-floorplan scan-shift test-scan-shift test-xcheck \
 	check-cases signoff-ci-clip test-clip-probe test-gating-clip clip-synth clip-equivalence-synth \
-	$(G1250_CI_STEPS) test-g1250-alignment
+	$(G1250_CI_STEPS) test-g1250-alignment $(COMPACT_CI_STEPS)
 ci:
 	failed=; passed=0; count=0; \
 	for step in $(CI_STEPS); do \
