@@ -49,7 +49,8 @@ FLOW_VARIANT := compact
 FLOW_CONFIG := flow/config_compact.mk
 ORFS_VARIANT := FLOW_VARIANT=$(FLOW_VARIANT)
 # Release 1.1's netlist with its SRAMs is 59.3% of the smaller core at
-# synthesis, about 69% once placed and repaired, and the spares add one point.
+# synthesis, and scan, repair, the clock tree and the spares take it to about
+# 69.5% at the end.
 CHECK_UTILIZATION_CEILING := 71
 else
 $(error GRADE must be 1125, 1250 or compact, not $(GRADE))
@@ -103,11 +104,13 @@ CHECK_LIBS := $(call slow_libs,L) $(call slow_libs,R) $(call slow_libs,SL) $(MAC
 FLOW_WORK := $(BUILD)/flow
 FLOW_RESULTS := $(abspath $(FLOW_WORK))/results/asap7/$(TOP)/$(FLOW_VARIANT)
 FLOW_LOGS := $(abspath $(FLOW_WORK))/logs/asap7/$(TOP)/$(FLOW_VARIANT)
-# The 1.25 GHz grade's layout, which the other grade's rules also read
+# The 1.25 GHz grade's and the compact derivative's layouts, which the other
+# modes' rules also read
 G1250_RESULTS := $(abspath $(FLOW_WORK))/results/asap7/$(TOP)/g1250
+COMPACT_RESULTS := $(abspath $(FLOW_WORK))/results/asap7/$(TOP)/compact
 # Files of the compact derivative alone leave the other layouts' inputs as
 # they were.
-COMPACT_FLOW_FILES := flow/%_compact.mk flow/%_compact.tcl flow/%_compact.def flow/spare_cells.tcl
+COMPACT_FLOW_FILES := flow/%_compact.mk flow/%_compact.tcl flow/%_compact.def flow/spare_cells.tcl flow/tap_ready_cone.tcl
 ifeq ($(GRADE),1125)
 FLOW_INPUTS := $(sort $(filter-out flow/eco.tcl flow/eco_clip.tcl flow/%_1250.mk $(COMPACT_FLOW_FILES),$(shell find flow -type f))) $(CONSTRAINTS) tools/tools.mk
 else ifeq ($(GRADE),1250)
@@ -434,7 +437,21 @@ doc/layout_1250.png: $(G1250_RESULTS)/6_final.odb scripts/layout_picture.tcl scr
 	grep '^picture: ' $(G1250_PICTURE_DIR)/shapes.log
 	$(PYTHON) scripts/layout_picture.py $(G1250_PICTURE_DIR)/shapes.txt $@ --width $(PICTURE_WIDTH)
 
-picture: doc/layout.png doc/layout_1250.png
+# The compact derivative's final layout, with its spare cells marked, small
+# enough for the top of the README
+COMPACT_PICTURE_DIR := $(BUILD)/picture-compact
+COMPACT_PICTURE_WIDTH ?= 600
+doc/layout_compact.png: $(COMPACT_RESULTS)/6_final.odb scripts/layout_picture.tcl scripts/layout_picture.py scripts/common.tcl
+	@mkdir -p $(COMPACT_PICTURE_DIR)
+	$(call def_components,$(COMPACT_RESULTS)/6_final.def) | { grep '^spare_' || true; } > $(COMPACT_PICTURE_DIR)/marked.txt
+	PICTURE_ODB=$(COMPACT_RESULTS)/6_final.odb PICTURE_SHAPES=$(COMPACT_PICTURE_DIR)/shapes.txt \
+	    PICTURE_MARKED=$(COMPACT_PICTURE_DIR)/marked.txt \
+	    $(call pnr_script,scripts/layout_picture.tcl,$(COMPACT_PICTURE_DIR)/shapes.log)
+	grep '^picture: ' $(COMPACT_PICTURE_DIR)/shapes.log
+	$(PYTHON) scripts/layout_picture.py $(COMPACT_PICTURE_DIR)/shapes.txt $@ --width $(COMPACT_PICTURE_WIDTH) \
+	    --marked-label "spare cells"
+
+picture: doc/layout.png doc/layout_1250.png doc/layout_compact.png
 
 # Own checks of the final layout
 
@@ -808,7 +825,6 @@ clip-finish: $(CLIP_FINAL_DEF) $(CLIP_FINAL_GDS)
 # outline. Its design description is release 1.1's with its own layout settings.
 COMPACT_DIR := $(BUILD)/compact
 COMPACT_DESIGN := $(COMPACT_DIR)/design.json
-COMPACT_RESULTS := $(abspath $(FLOW_WORK))/results/asap7/$(TOP)/compact
 COMPACT_PIN_REFERENCE := flow/reference_pins_compact.def
 
 $(BUILD)/stamps/compact_design.sha: $(CLIP_DESIGN) FORCE
@@ -918,8 +934,9 @@ clean:
 .PHONY: handoff test-pin-order test-handoff-sdc test-handoff-spef
 
 # Release 1.0 is the base layout, release 1.1 the clip ECO's (make handoff
-# RELEASE=1.1) and release 2.0 the 1.25 GHz grade's (make handoff
-# RELEASE=2.0), each with the run of its own sign-off.
+# RELEASE=1.1), release 2.0 the 1.25 GHz grade's (make handoff RELEASE=2.0)
+# and release 3.0 the compact derivative's (make handoff RELEASE=3.0), each
+# with the run of its own sign-off.
 RELEASE ?= 1.0
 HANDOFF_SDC_NAME := $(TOP)
 HANDOFF_LIMITS := signoff/$(TOP).limits.toml
@@ -939,8 +956,13 @@ HANDOFF_SIGNOFF_NAME := $(TOP)_1250
 HANDOFF_SDC_NAME := $(TOP)_1250
 HANDOFF_LIMITS := signoff/$(TOP)_1250.limits.toml
 HANDOFF_DIR := $(BUILD)/handoff-1250
+else ifeq ($(RELEASE),3.0)
+HANDOFF_VARIANT := compact
+HANDOFF_SIGNOFF_NAME := $(TOP)_compact
+HANDOFF_LIMITS := signoff/$(TOP)_compact.limits.toml
+HANDOFF_DIR := $(BUILD)/handoff-compact
 else
-$(error RELEASE must be 1.0, 1.1 or 2.0, not $(RELEASE))
+$(error RELEASE must be 1.0, 1.1, 2.0 or 3.0, not $(RELEASE))
 endif
 HANDOFF_RESULTS := $(abspath $(FLOW_WORK))/results/asap7/$(TOP)/$(HANDOFF_VARIANT)
 HANDOFF_WORK := $(HANDOFF_DIR)/work
