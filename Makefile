@@ -957,6 +957,9 @@ HANDOFF_SDC_NAME := $(TOP)_1250
 HANDOFF_LIMITS := signoff/$(TOP)_1250.limits.toml
 HANDOFF_DIR := $(BUILD)/handoff-1250
 else ifeq ($(RELEASE),3.0)
+# Listed misses of this release's hand-off checks take this prefix in
+# signoff/pending
+HANDOFF_PENDING_PREFIX := compact_
 HANDOFF_VARIANT := compact
 HANDOFF_SIGNOFF_NAME := $(TOP)_compact
 HANDOFF_LIMITS := signoff/$(TOP)_compact.limits.toml
@@ -964,6 +967,7 @@ HANDOFF_DIR := $(BUILD)/handoff-compact
 else
 $(error RELEASE must be 1.0, 1.1, 2.0 or 3.0, not $(RELEASE))
 endif
+HANDOFF_PENDING_PREFIX ?=
 HANDOFF_RESULTS := $(abspath $(FLOW_WORK))/results/asap7/$(TOP)/$(HANDOFF_VARIANT)
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_ODB ?= $(HANDOFF_RESULTS)/6_final.odb
@@ -1093,16 +1097,23 @@ $(HANDOFF_GATE_SEQ) &: $(HANDOFF_KIT_SEQ) scripts/handoff_gate_libs.py
 # procedures (openroad), both on the delivered netlist and SPEF
 $(HANDOFF_CHECK_DIR)/sdc_%.txt: $(HANDOFF_DIR)/$(TOP).%.sdc $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_SS.spef \
 	    $(HANDOFF_GATE_SEQ) $(HANDOFF_CONSTRAINTS) $(HANDOFF_SIGNOFF_PROCS) scripts/handoff_compare_sdc.py $(HANDOFF_CHECK_SCRIPTS)
-	$(HANDOFF_COMPARE_SDC) --mode $* --sdc $< --table $@
+	@listed=0; grep -q '^$(HANDOFF_PENDING_PREFIX)handoff_sdc[[:space:]]' signoff/pending 2>/dev/null && listed=1; \
+	if $(HANDOFF_COMPARE_SDC) --mode $* --sdc $< --table $@; then \
+	    if [ $$listed = 1 ]; then echo "handoff sdc passed in $*: remove its row from signoff/pending"; exit 1; fi; \
+	else \
+	    [ $$listed = 1 ] || exit 1; \
+	    echo "handoff sdc failed in $*, open in signoff/pending"; cp $@.tmp $@; \
+	fi
 
 # One input and one output arc of each port group through the Liberty view,
 # against flat timing on the netlist and SPEF with the view's derates. A miss
-# is open when signoff/pending lists handoff_models, as for the own checks of
-# make signoff, and the log then stands for the table.
+# is open when signoff/pending lists handoff_models (with the release's
+# prefix), as for the own checks of make signoff, and the log then stands for
+# the table. The SDC comparison above follows the same rule (handoff_sdc).
 $(HANDOFF_CHECK_DIR)/model_%.txt: $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_%.spef \
 	    $(HANDOFF_WORK)/timing_view.sdc $(HANDOFF_GATE_SEQ) scripts/handoff_check_models.py $(HANDOFF_CHECK_SCRIPTS)
 	@log=$(HANDOFF_CHECK_DIR)/model_$*.log; \
-	listed=0; grep -q '^handoff_models[[:space:]]' signoff/pending 2>/dev/null && listed=1; \
+	listed=0; grep -q '^$(HANDOFF_PENDING_PREFIX)handoff_models[[:space:]]' signoff/pending 2>/dev/null && listed=1; \
 	if FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/handoff_check_models.py --corner $* --lib $< --netlist $(HANDOFF_DIR)/$(TOP).v \
 	    --spef $(HANDOFF_DIR)/$(TOP)_$*.spef --timing-view $(HANDOFF_WORK)/timing_view.sdc --work $(HANDOFF_CHECK_DIR) \
 	    --gate-libs $(HANDOFF_WORK)/liberty --tolerance $(HANDOFF_MODEL_TOLERANCE) --sta $(STA) --table $@ > $$log 2>&1; then \

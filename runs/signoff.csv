@@ -41,3 +41,17 @@ ceibo_iqc_1250,setup_slack_ns,0.043079
 ceibo_iqc_1250,synth_cells,46685
 ceibo_iqc_1250,timed_endpoints,38874
 ceibo_iqc_1250,wire_length_um,329094
+ceibo_iqc_compact,bench_frame_cycles,18429
+ceibo_iqc_compact,cell_area_um2,8183.64
+ceibo_iqc_compact,core_area_um2,15774.4
+ceibo_iqc_compact,die_area_um2,16329.6
+ceibo_iqc_compact,excepted_endpoints,242
+ceibo_iqc_compact,exceptions,17
+ceibo_iqc_compact,hold_slack_ns,0.006481
+ceibo_iqc_compact,max_delays_ns,0.889
+ceibo_iqc_compact,period_ns,0.889
+ceibo_iqc_compact,power_mw,53.2335
+ceibo_iqc_compact,setup_slack_ns,0.052313
+ceibo_iqc_compact,synth_cells,46124
+ceibo_iqc_compact,timed_endpoints,38874
+ceibo_iqc_compact,wire_length_um,317533

@@ -168,6 +168,11 @@ def unit_of(name, clock_cells):
         return levels[0]
     if re.fullmatch(r"_\d+_", name):
         return "top level"
+    if name.startswith("spare_"):
+        return "spare cells"
+    # The tap port rows' enable multiplexers, split after the floorplan
+    if re.fullmatch(r"_\d+__(enable|rest)", name):
+        return "top level"
     prefix = re.sub(r"\d+$", "", name)
     if prefix in REPAIR_BUFFERS:
         return "repair buffers"
