@@ -313,3 +313,81 @@ port register rule sound. It left the endpoint census, the recovery by SLVT
 and useful skew, the watchdog against the longer alignment searches and the
 grade's utilization against the floorplan check's ceiling to the
 implementation.
+
+Compact derivative
+------------------
+
+The compact derivative, release 1.1's function at 1.125 GHz in a smaller
+outline of 151.200 x 108.000 um, was reviewed in the same way before the work
+started. Its five findings were fixed in the specification and in the
+derivative's own layout settings and checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The released pin script does not keep the pin order on a new outline.
+       On the compact outline 306 pins change neighbours (287 south, 16 east
+       and 3 north). tap_valid moves from after pt_out_data[351] to after
+       pt_out_data[342], and core_clk and pt_in_data[255] swap once snapped
+       to tracks. Scaling release 1.1's positions alone still leaves 30 swaps
+       from the track snapping.
+     - high
+     - The derivative's own pin step walks each edge in release 1.1's order,
+       read from a committed excerpt of its final DEF, and puts every pin on
+       the nearest free track of its layer to its scaled position.
+     - [frozen] pin_order in the sign-off; ``make check-compact-pin-order``
+       in CI on the placed DEF and in ``make signoff`` on the final one, with
+       ``make test-compact-pin-order`` (six damaged copies that must fail)
+   * - C2
+     - The released geometry takes the lost width out of the solve strip,
+       which narrows from 22.6 to 16.2 um and fills to 92% next to the lane
+       multiplier.
+     - medium
+     - Strip widths from release 1.1's cell areas at 70% density, in
+       flow/geometry_compact.tcl.
+     - strip densities at global placement of run 022; global route
+       overflow of runs 022 and 023
+   * - C3
+     - The derivative starts at 59.3% utilization, not 53%. The floorplan
+       check passed only up to 61 or 62%, and the placement density was
+       0.60.
+     - medium
+     - The specification states the 59.3% and its reason. The derivative's
+       floorplan check has a ceiling of 71% and its placement a density of
+       0.70.
+     - the derivative's floorplan check (``make GRADE=compact
+       check-floorplan`` in CI, check-floorplan-final in ``make signoff``)
+   * - C4
+     - The tap SRAM leaves 7.96 um north of its keep-out, not 8.9 um, and the
+       released check measured from the macro edge, so it would not notice.
+     - low
+     - The derivative's edge room rule counts the keep-out, with a minimum
+       of 5.4 um set from what the pass-through rows need.
+     - the derivative's floorplan check, which prints the room of every SRAM
+       (7.96 um at the tap SRAM)
+   * - C5
+     - CI had about 40 s left of its 20-minute aim.
+     - low
+     - The derivative reuses release 1.1's synthesis and bench, so CI adds
+       only its placement, the floorplan check, the pin order check with its
+       damaged copies and the placed netlist's equivalence, about a minute.
+       Steps that ``make signoff`` covers were to move there if CI went over
+       its aim; it did not, so none moved.
+     - CI's time on a clean clone, recorded in the README
+
+The review found the outline (16,329.6 um2, aspect 1.4, 2,760 sites by 392
+rows), the tone columns and their legal sites, the pins per edge on their
+released layers and the IR drop sound. The clock floors were sound too, with
+18.8 ps of margin at the pass-through flops and 14.8 ps at the gates in
+release 1.1 and a trunk about 3.3 um shorter. So were the spare cells, which
+the sign-off's checks and the project's clock, gating and scan scripts can
+tell apart by their name prefix. It left to the implementation the
+routability at 70% density, setup and hold on such a layout, the pin placer's
+handling of colliding pins, power, scan shift and the hand-off views.

@@ -3,7 +3,10 @@ Ceibo-IQC integration notes
 
 ``ceibo_iqc`` is one flat ASAP7 block of 160.272 x 114.480 um, clocked by
 core_clk at 889 ps, or at 800 ps in the 1.25 GHz grade, ``ceibo_iqc_1250``
-(release 2.0), which has the same outline and pins. It sits in the chip between the beamformer above it and
+(release 2.0), which has the same outline and pins. The compact derivative,
+``ceibo_iqc_compact`` (release 3.0), is the same block at 889 ps in
+151.200 x 108.000 um, with the pins in the same order on every edge (see
+Compact derivative at the end). It sits in the chip between the beamformer above it and
 the element compensators below it. The 513-bit pass-through bus enters on the
 north edge and leaves on the south edge two core_clk cycles later, straight
 below, and the tap port leaves on the south edge too. The loopback comes in on
@@ -19,15 +22,17 @@ database. The views are written by sessions of the router from that database.
 The GDS and the chain list are copied from the same layout run, and the SPEF
 from the sign-off run of that layout, so all of them describe one layout.
 Release 1.0 is the default, ``make handoff RELEASE=1.1`` writes release
-1.1, the clip ECO, and ``make handoff RELEASE=2.0`` the 1.25 GHz grade:
+1.1, the clip ECO, ``make handoff RELEASE=2.0`` the 1.25 GHz grade and
+``make handoff RELEASE=3.0`` the compact derivative:
 
-=======  ==============================================  ================================  ======================
-release  layout (in build/flow/results/asap7/ceibo_iqc)  sign-off run                      views
-=======  ==============================================  ================================  ======================
-1.0      ``base/``                                       ``build/signoff/ceibo_iqc``       ``build/handoff``
-1.1      ``clip/``                                       ``build/signoff/ceibo_iqc-clip``  ``build/handoff-clip``
-2.0      ``g1250/``                                      ``build/signoff/ceibo_iqc_1250``  ``build/handoff-1250``
-=======  ==============================================  ================================  ======================
+=======  ==============================================  ===================================  ========================
+release  layout (in build/flow/results/asap7/ceibo_iqc)  sign-off run                         views
+=======  ==============================================  ===================================  ========================
+1.0      ``base/``                                       ``build/signoff/ceibo_iqc``          ``build/handoff``
+1.1      ``clip/``                                       ``build/signoff/ceibo_iqc-clip``     ``build/handoff-clip``
+2.0      ``g1250/``                                      ``build/signoff/ceibo_iqc_1250``     ``build/handoff-1250``
+3.0      ``compact/``                                    ``build/signoff/ceibo_iqc_compact``  ``build/handoff-compact``
+=======  ==============================================  ===================================  ========================
 
 ============================  ============================================================
 file                          content and how it is made
@@ -394,3 +399,43 @@ Not in the hand-off
   pins are not checked for antennas against the block's gates.
 * A power model. The Liberty views carry timing only.
 * A second supply or a power domain, which the block does not have.
+
+Compact derivative
+------------------
+
+Release 3.0, ``ceibo_iqc_compact``, takes a smaller place beside the
+beamformer. Its function, ports, clocks, modes, SDCs and port budgets are
+release 1.1's, and so is the order of the pins along every edge, interfaces
+interleaved, so neither neighbour changes its pin order. What moves is the
+outline and with it every position:
+
+==========================  ==========================  ==========================
+item                        release 1.1                 release 3.0
+==========================  ==========================  ==========================
+outline                     160.272 x 114.480 um        151.200 x 108.000 um
+core_clk pin (M5)           x = 80.124                  x = 75.612
+lb_clk pin (M4)             y = 56.748                  y = 53.532
+ring_clk, scan_clk (M6)     y = 31.440, 74.640          y = 29.264, 70.736
+pt_in_data[0], pt_out_[0]   x = 1.552                   x = 1.488
+tap port, south edge        x = 110.028 to 157.712      x = 103.260 to 149.072
+M7 supply straps            15 VDD and 15 VSS           14 VDD and 14 VSS
+strap length                y = 1.071 to 113.409        y = 1.071 to 106.929
+==========================  ==========================  ==========================
+
+The straps keep their layer, width, pitch and the x of strap k (VDD at
+3.480 + 10.8 k um, VSS at 2.808 + 10.8 k um, k = 0..13). Every pin keeps its
+edge, layer and shape, and its centre is release 1.1's scaled to the new edge
+and put on a track of its layer, at most 0.547 um from the scaled position.
+pt_in_data[i] still lies directly above pt_out_data[i], but the bit spacing
+differs from release 1.1's, so the chip must take the positions from the
+release's own ``pin_order.csv`` (``make handoff RELEASE=3.0``), never from
+release 1.1's file. The sign-off compares the ports and the pin order with
+release 1.1's final layout, and ``make check-compact-pin-order`` does the
+same for edge, layer, shape and order.
+
+The clock targets at the block's registers are the same (250 to 350 ps at
+the pass-through flops at SS), so the neighbours' clocking does not change.
+The block carries 58 groups of spare cells (names ``spare_*``), whose inputs
+are tied low and whose outputs are open. They are not in the timing views'
+arcs and take no part in scan, and a later metal-only change may use them.
+
