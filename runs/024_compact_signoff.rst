@@ -100,5 +100,8 @@ Power at TT on the workload is 53.23 mW (release 1.1: 53.62), with 9.71 mW
 of clock power (9.58) and 0.80 mW of leakage (0.80), on 317,533 um of wire
 (342,634).
 
-Not run here: the test cases of the release-1.0 layout checks
-(``make test-own-checks``) on this layout.
+The bad cases of the layout checks (``make GRADE=compact test-own-checks``)
+and of the hand-off (``make RELEASE=3.0 test-handoff-sdc test-handoff-spef
+test-clock-report test-pin-order``) all failed as expected on this layout,
+after the all-SLVT case learned to clear dont_touch, which the spare cells
+carry and which stopped its swap (ODB-0368).
