@@ -34,6 +34,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched after placement; scan_out is tied low in the RTL"
 
+# The spare cells (spare_*) have every input tied low through their group's
+# tie cell and their outputs open; the sign-off reports nothing about them
+# (run 024), so they need no entry here.
+
 # The derivative keeps release 1.1's pins and their order on a smaller outline
 [frozen]
 start = "build/flow/results/asap7/ceibo_iqc/clip/6_final.def"
