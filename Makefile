@@ -618,6 +618,7 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
 	$(call signoff_release,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),g1250_,SCAN_NETLIST=$(FINAL_NETLIST)) \
 	$(MAKE) --no-print-directory check-g1250-pin-order || status=1; \
 	$(MAKE) --no-print-directory test-gating-g1250 || status=1; \
+	$(MAKE) --no-print-directory test-g1250-alignment || status=1; \
 	exit $$status
 endif
 
@@ -909,11 +910,13 @@ compact-pin-order:
 # sign-off and own checks cover them on the same sources and the final layout,
 # to keep CI near 20 minutes with the 1.25 GHz grade's steps. So are the
 # grade's four gate-only damaged copies at 799 ps (make test-gating-g1250),
-# since its RTL is release 1.1's, whose copies CI runs.
+# since its RTL is release 1.1's, whose copies CI runs, and, to make room for
+# the compact derivative's steps, the grade's alignment test at 800 and
+# 799 ps (make test-g1250-alignment, 135 s).
 CI_STEPS := check-tools test-gating synth place check-placement test-check-placement equivalence \
 	check-floorplan test-check-floorplan scan-shift test-scan-shift test-xcheck \
 	check-cases signoff-ci-clip test-clip-probe test-gating-clip clip-synth clip-equivalence-synth \
-	$(G1250_CI_STEPS) test-g1250-alignment $(COMPACT_CI_STEPS)
+	$(G1250_CI_STEPS) $(COMPACT_CI_STEPS)
 ci:
 	failed=; passed=0; count=0; \
 	for step in $(CI_STEPS); do \

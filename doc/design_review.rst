@@ -377,9 +377,9 @@ derivative's own layout settings and checks.
      - low
      - The derivative reuses release 1.1's synthesis and bench, so CI adds
        only its placement, the floorplan check, the pin order check with its
-       damaged copies and the placed netlist's equivalence, about a minute.
-       Steps that ``make signoff`` covers were to move there if CI went over
-       its aim; it did not, so none moved.
+       damaged copies and the placed netlist's equivalence, about 70 s.
+       To make room, the grade's alignment test (135 s) moves from CI to the
+       grade's part of ``make signoff``.
      - CI's time on a clean clone, recorded in the README
 
 The review found the outline (16,329.6 um2, aspect 1.4, 2,760 sites by 392
