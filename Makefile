@@ -599,8 +599,9 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST) $(CLIP_FINAL_DEF) $(CLIP_FIN
 	exit $$status
 else ifeq ($(GRADE),compact)
 # The compact derivative. Its sign-off compares the pins with release 1.1's
-# final layout, which the derivative's own make does not build.
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
+# final layout, which the derivative's own make does not build. Its design
+# description is its own, while its synthesis is release 1.1's.
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST) $(GRADE_SOURCES)
 	@test -f $(CLIP_FINAL_DEF) || { echo "release 1.1's final layout is missing: make clip-finish"; exit 1; }
 	status=0; \
 	$(call signoff_release,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),compact_,SCAN_NETLIST=$(FINAL_NETLIST)) \
