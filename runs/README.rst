@@ -38,6 +38,10 @@ run    commit              stage reached        WNS (ps)  TNS (ps)  hold (ps)  o
 019    724e72c             releases, GDS        n/a       n/a       n/a        3         0 b    n/a       n/a
 020    e83944f             full sign-off, PASS  +43.1     0         +9.5       5         0      8,135     55,834
 021    06ff30d             3 sign-offs, PASS    +43.1 d   0         +9.5 d     5 d       0      8,135 d   55,834 d
+022    77b20b0 + changes   global route         +31.6 a   0         n/a        2         n/a    n/a       n/a
+023    371063e             full sign-off        +47.2     0         +10.4      2         0      8,184     56,285
+024    3be06da             full sign-off, PASS  +52.3     0         +6.5       2         0      8,184     56,243
+025    a42ac98, feb7e96    4 sign-offs, PASS    +52.3 e   0         +6.5 e     2 e       0      8,184 e   56,243 e
 =====  ==================  ===================  ========  ========  =========  ========  =====  ========  ======
 
 a. The global router's own estimate. The run stopped before extraction.
@@ -47,6 +51,20 @@ b. The router's count only. The DRC deck did not run.
 c. The router's count after the ECO's incremental route. The DRC deck did not run.
 
 d. The 1.25 GHz grade's figures; releases 1.0 and 1.1 repeat runs 011 and 014.
+
+e. The compact derivative's figures; releases 1.0, 1.1 and 2.0 repeat runs 011, 014 and 018.
+
+Runs 022 to 024 are the compact derivative (release 3.0): its first
+placement and global route with four tries at the last overflow
+(``022_compact_placement.rst``), its first routes and sign-offs
+(``023_compact_route.rst``; the table gives the second layout, whose
+sign-off lacked only the record row) and the layout that was signed off,
+with the tap port rows split and the last router markers moved away by the
+ECO stage (``024_compact_signoff.rst``). Run 025 rebuilt and signed off
+all four layouts from a clean checkout of a42ac98 with ``make signoff``; the
+derivative's part ran again at feb7e96 in the same clone, once its target
+built its design description (``025_four_layouts.rst``). All four DEFs are
+those of runs 011, 014, 018 and 024.
 
 Each run took the flow and checks of its commit plus the changes that its
 record and the ones before it describe. Run 006 also held an RTL change to
