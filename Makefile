@@ -880,6 +880,31 @@ test-compact-pin-order:
 	    rm -f $$damaged; \
 	done
 
+# Release 3.1: STATUS.stall, a metal-only ECO on release 3.0's layout
+# Its patches in eco_stall/ go on top of release 1.1's, on a copy of the
+# sources under build/stall, which its synthesis, bench and sign-off read.
+STALL_DIR := $(BUILD)/stall
+STALL_DESIGN := $(STALL_DIR)/design.json
+STALL_PATCHES := $(sort $(wildcard eco_stall/*.patch))
+STALL_RTL = $(addprefix $(STALL_DIR)/,$(RELEASED_RTL))
+STALL_SIGNOFF_CONFIG := signoff/$(TOP)_compact_stall.toml
+
+$(BUILD)/stamps/stall_sources.sha: FORCE
+	$(call content_stamp,$(CLIP_PATCHES) $(STALL_PATCHES) $(CLIP_FROZEN_SOURCES) design.json scripts/patched_design.py,$(CLIP_PATCHES) $(STALL_PATCHES))
+
+$(STALL_DESIGN): $(BUILD)/stamps/stall_sources.sha
+	rm -rf $(STALL_DIR)/rtl $(STALL_DIR)/tb $(STALL_DIR)/model $(STALL_DIR)/tests
+	mkdir -p $(STALL_DIR)/tests/cases
+	cp -r rtl tb model $(STALL_DIR)/
+	cp -r $(addprefix tests/cases/,$(CLIP_CASES)) $(STALL_DIR)/tests/cases/
+	for patch in $(CLIP_PATCHES) $(STALL_PATCHES); do \
+	    patch -d $(STALL_DIR) -p1 -s --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	$(PYTHON) scripts/patched_design.py design.json --prefix $(STALL_DIR) --out $@ --flow-config flow/config_compact.mk
+
+.PHONY: stall-sources
+stall-sources: $(STALL_DESIGN)
+
 # The machine's tools, which no package provides
 check-tools:
 	@for command in $(TOOL_COMMANDS) openroad yosys signoff; do \
