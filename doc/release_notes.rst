@@ -1,0 +1,377 @@
+Release notes
+=============
+
+Ceibo-IQC has four signed-off releases. Release 1.0 is the block itself,
+release 1.1 adds the clip status to it as a functional ECO, release 2.0 is a
+1.25 GHz speed grade of release 1.1 and release 3.0 is a compact derivative
+of release 1.1 with spare cells. Each release has its own sign-off
+configuration in ``signoff/``, and ``make signoff`` rebuilds all four from a
+clean checkout. The README's targets table holds the figures of each
+release with the run and commit behind them, and the run records in
+``runs/`` hold the reports.
+
+Release 1.0
+-----------
+
+Release 1.0 (sign-off name ``ceibo_iqc``) is commit 9b9765a (run 012). Its
+RTL freeze was declared at commit 5e35d4f (SOLVE_LANES is 1, 45,775
+synthesized cells for 50,000 planned, an outline of 160.272 x 114.480 um).
+Its RTL, testbench, model and bench cases are locked, and ``make`` still
+rebuilds its final DEF byte for byte. Its figures are run 011's (commit
+aedf383), and run 012 rebuilt the same DEF from a clean checkout.
+
+The release closed the specification, the reference model, the RTL and its
+testbench, constraints by mode, the flow to GDS with the planned trunk, scan
+chains and ECO stage, the closure of the margins (runs 008 to 011) and the
+hand-off views (``make handoff``).
+
+Release 1.1
+-----------
+
+Release 1.1 (``ceibo_iqc-clip``) is commit 3ce93e5. It adds the clip status
+to release 1.0. STATUS bit 10 tells software that a solve clipped a stepped
+element's tap at its rail, STATUS_CLEAR bit 10 clears it, and CLIP_ADDR
+(0x048) names the last word that clipped. Release 1.0 is frozen, so the
+change is a functional ECO on its signed-off layout. The RTL, model, bench
+cases and testbench changes are patches in ``eco/``, which ``make`` applies
+to a copy under ``build/clip``. ``flow/eco_clip.tcl`` copies the patched
+synthesis's cones of the changed registers into release 1.0's final database
+and places, clocks, stitches, repairs and routes them once, and
+``signoff/ceibo_iqc_clip.toml`` signs the result off with the same limits, a
+frozen table and the ECO's own goals.
+
+Its figures are run 014's (commit 1bd5b9a), whose layout is release 1.1
+(``runs/013_clip_eco.rst``). The commits after 3ce93e5 change only the
+harness of the damaged-copy tests and the documents. Run 016 rebuilt both
+releases from a clean checkout of 3ce93e5 (below).
+
+The ECO against the goals that its plan set before the run
+(``signoff/ceibo_iqc_clip.toml``):
+
+==============  ========  ==========================================================
+figure          run 014   goal
+==============  ========  ==========================================================
+cells added     1,018     at most 1,075 (1,005 copied gates, 10 registers, 3 repair
+                          buffers)
+cells removed   252       exactly the 252 gates that the change leaves dead
+resized, moved  0, 0      0, 0
+nets rerouted   2,289     at most 2,500
+==============  ========  ==========================================================
+
+The ten new flops are clocked 271.6 to 315.5 ps after the port at SS.
+
+The release closed the clip status in the specification, the interface
+specification and the model, its patches, the bench cases of both releases
+(each checked against its own generator, ``make check-cases``), the patched
+bench (twelve runs) with coverage and mutants above their bars, a probe build
+in which a clear meets a clip in one core_clk cycle (``make
+test-clip-probe``), the functional ECO with its plan, frozen check and
+goals, and the sign-off of both releases. The hand-off of either release
+(``make handoff``, ``make handoff RELEASE=1.1``) now takes the sign-off's own
+extraction as the SPEF, checked to belong to the delivered layout.
+
+Release 2.0, the 1.25 GHz grade
+-------------------------------
+
+Release 2.0 (``ceibo_iqc_1250``) is commit 06ff30d (run 021), and its
+figures are those of the run 020 sign-off of the same layout (commit
+e83944f, the layout of runs 018 and 021). The grade is release 1.1's RTL and
+function implemented anew from synthesis to GDS at 800 ps, on the released
+floorplan, with the same trunk, regions and clock targets and the pins in the
+released positions on every edge. Its sources are release 1.1's patched
+copy with one more patch of the bench (``grade_1250/``), built under
+``build/g1250``. The shared constraints take the period from
+``constraints/core_period.sdc``, and ``make GRADE=1250`` runs every stage for
+the grade with its own SDCs (``constraints/ceibo_iqc_1250.*.sdc``), layout
+settings (``flow/config_1250.mk``) and build folders. It is signed off by
+``signoff/ceibo_iqc_1250.toml`` against its own locked limits, which also
+compares its ports, pin shapes, pin order and outline with release 1.1's
+final layout.
+
+Synthesis at 800 ps closed every class of path that release 1.1's layout
+would miss at that period (176 endpoints in the census, led by the read
+multiplexer at about -55 ps), so the released flow needed one change for the
+grade. A first route left nine shorts at two SRAM pin edges, and nets that
+detailed routing leaves with markers are now routed again on their own (run
+017, ``runs/017_g1250_census.rst``). No RTL change was needed. The grade's
+bench runs at 799 ps and fails a reset case whose alignment search finds no
+edge, which it does at exactly 800 ps (``make test-g1250-alignment``).
+
+The release closed its specification section and review findings G1 to G3,
+the bench patch and its alignment test, the SDCs, the first placement census
+(run 017), the layout to GDS, its full sign-off (run 020), the project's own
+checks on its layout with the pin order compared position for position with
+release 1.1's (``make check-g1250-pin-order``, and its damaged copies in
+``make test-g1250-pin-order``), its hand-off at 800 ps (``make handoff
+RELEASE=2.0``) and the power report of both grades (``make power-report
+RELEASE=2.0``).
+
+Release 3.0, the compact derivative
+-----------------------------------
+
+Release 3.0 (``ceibo_iqc_compact``) has its figures from run 024 at commit
+3be06da (``runs/024_compact_signoff.rst``). It is release 1.1's synthesized
+netlist, laid out anew at 889 ps in 151.200 x 108.000 um (16,329.6 um2, 11%
+less than 18,347.9) for a smaller place in the chip, with the same six
+SRAMs, clocks, modes and targets, and the pins of release 1.1 in the same
+order on every edge at positions scaled to the new edges. ``make
+GRADE=compact`` runs its stages with its own layout settings
+(``flow/config_compact.mk``, ``flow/geometry_compact.tcl``) and build
+folders, and ``signoff/ceibo_iqc_compact.toml`` signs it off against its own
+locked limits, comparing its ports and pin order with release 1.1's final
+layout. The specification's section Compact derivative derives the outline,
+the 59.3% starting utilization, the strip widths and the spare cells, and the
+design review lists findings C1 to C5 with what covers each.
+
+What the derivative needed, each found at placement, global route or
+sign-off (runs 022 to 024):
+
+* strip widths from release 1.1's cell area in each strip at 70% density,
+  and a placement density of 0.70, since the released widths would have made
+  the solve strip 92% dense;
+* a pin step of its own that walks release 1.1's pins edge by edge in order
+  onto the nearest free track of the same layer (``flow/pins_compact.tcl``);
+* 58 spare cell groups of 14 cells on a 14 um grid, 1.01% of the rows, tied
+  low and off the clock and scan nets (``flow/spare_cells.tcl``, checked by
+  ``scripts/check_spare_cells.tcl``);
+* the tap port rows' 136 OA332 enable multiplexers written as an OR2 after
+  an OA221, which closes the Liberty view check on tap_ready at its cause.
+  The views now match flat timing within 0.3 ps, where releases 1.0 to 2.0
+  are 7.0 to 9.2 ps off;
+* two flow fixes that leave the released layouts byte for byte as they
+  were. The post-CTS step legalizes a fixed trunk cell that repair upsized
+  into a fixed neighbour, and the ECO stage moves a cell that alone drives a
+  marked SRAM pin from the far side of the macro to the pin's side.
+
+The release closed its specification section and review findings C1 to C5,
+its layout settings, pin step and spare cell stage, the first placement
+record (run 022), the layout to GDS with its ECO stage, its full sign-off
+(run 024), the project's own checks on its layout with the spare cells
+counted and spread (``make GRADE=compact check-spare-cells``, with eleven
+damaged layouts in ``test-check-spare-cells``) and the pin order compared
+edge by edge with release 1.1's (``make check-compact-pin-order`` and its
+six damaged copies in ``test-compact-pin-order``), its hand-off (``make
+handoff RELEASE=3.0``), whose Liberty views pass the view check that releases
+1.0 to 2.0 miss, and its power report (``make power-report RELEASE=3.0``).
+
+Clean rebuilds
+--------------
+
+Each of these runs cloned a commit into an empty folder and rebuilt every
+stage there from committed files alone, with ``make signoff`` (run 019 with
+``make finish clip-finish``).
+
+=====  ================  ==========================================  ==================
+run    commit            result                                      time
+=====  ================  ==========================================  ==================
+007    eb93660           release 1.0 before the closure, SIGNOFF     26 minutes
+                         PASS (29 passed), every figure as run
+                         006's
+012    9b9765a           release 1.0, SIGNOFF PASS (29 passed), DEF  1,680 s, and 254 s
+                         as run 011's, with ``make handoff``         for the hand-off
+016    3ce93e5           releases 1.0 and 1.1, SIGNOFF PASS (29 and  52 minutes, 62 with
+                         30 passed), DEFs as runs 011 and 014, both  the hand-offs and
+                         hand-offs and the bad cases                 the bad cases
+019    724e72c           releases 1.0 and 1.1 to GDS (``make finish  3 min 24 s
+                         clip-finish``), DEFs as runs 011 and 014
+021    06ff30d           releases 1.0, 1.1 and 2.0, SIGNOFF PASS     95 minutes
+                         (29, 30 and 30 passed), DEFs as runs 011,   (5,689 s)
+                         014 and 018
+025    a42ac98, feb7e96  all four releases, SIGNOFF PASS (29, 30,    6,267 s, and
+                         30 and 30 passed), DEFs as runs 011, 014,   1,780 s for the
+                         018 and 024                                 derivative again
+=====  ================  ==========================================  ==================
+
+In run 016 every own check passed on both layouts and both hand-offs were
+written. signoff/pending then held one row, the Liberty view check
+(``handoff_models``). tb/pending is not in the repository, since
+signoff/pending is the project's one list.
+
+Run 021 signed off all three layouts with the grade's record check and every
+own check passing on the three (``runs/021_three_layouts.rst``). Its DEFs
+show that the releases are unchanged by the shared constraints and flow that
+the grade needed.
+
+Run 025 rebuilt release 1.0, release 1.1, the grade and the derivative, with
+every own check passing on each. The derivative's part first failed because
+nothing built its design description in a clean checkout. Commit feb7e96
+makes its ``signoff`` target build it, and ``make GRADE=compact signoff`` in
+the same clone at feb7e96 gave SIGNOFF PASS ceibo_iqc_compact (30 passed,
+the record 16 of 16 against run 024) with every own check, on a DEF byte for
+byte run 024's (``runs/025_four_layouts.rst``).
+
+CI and sign-off
+---------------
+
+``make ci`` runs release 1.0's testbench with its gating probe on the RTL
+and on four damaged copies (``make test-gating``), then synthesis, the
+layout flow through detailed placement with its floorplan, placement and
+scan checks and their bad cases, equivalence of the placed netlist with the
+RTL, the scan shift simulation through every chain and the bad cases of the
+four-state reset run. For release 1.1 it checks both sets of bench cases,
+runs the patched RTL's bench, coverage and mutants through the sign-off
+command, the clip probe and its damaged copy, the gating probe on the
+patched RTL and its four damaged copies (``make test-gating-clip``), and
+proves the patched synthesis equal to the patched RTL. For the 1.25 GHz
+grade it runs the bench through the sign-off command at 799 ps and the
+grade's synthesis and placement with equivalence of the placed netlist. For
+the compact derivative, whose synthesis and bench are release 1.1's and run
+already, it runs the layout through detailed placement with the spare cells,
+the floorplan check, the pin order against release 1.1 with its six damaged
+copies, and equivalence of the placed netlist.
+
+``make signoff`` builds every stage from a clean checkout to GDS: release
+1.0 with its own ECO stage, then release 1.1's patched synthesis and ECO on
+release 1.0's final database, then the 1.25 GHz grade, then the compact
+derivative. It runs the sign-off command in full on all four and the
+project's own checks on all four layouts, with the grade's pin order
+compared with release 1.1's position for position, and the derivative's edge
+by edge in order, after checking that the derivative's committed excerpt of
+release 1.1's pins (``flow/reference_pins_compact.def``) matches the rebuilt
+layout. It also runs release 1.0's bench, coverage and mutants through the
+sign-off command, its early sign-off on the placed DEF and its four-state
+reset run, on the same sources or on the final layout, and the grade's
+coverage and mutants, its alignment test at 800 and 799 ps (``make
+test-g1250-alignment``) and its four gate-only damaged copies at 799 ps
+(``make test-gating-g1250``), whose RTL is release 1.1's and whose copies CI
+runs on release 1.1's sources.
+
+These tests left CI for its time, which aims at about 20 minutes on a clean
+clone. Release 1.0's bench, coverage and mutants, its early sign-off and its
+four-state reset run were in CI until the grade's steps took it to 24
+minutes (1,442 s on a clean clone of 75256a6, where the grade's bench step
+also failed, 26 of 27 steps passing, because it did not build the grade's
+copy of the sources first).
+
+==========  ======================  ===========  ================================
+commit      time                    steps        notes
+==========  ======================  ===========  ================================
+75256a6     1,442 s (24 minutes)    26 of 27     the grade's bench step failed
+f9bd11b     1,299 s (21.7 minutes)  24 of 24     nothing else running
+06ff30d     1,157 s (19 minutes)    23 of 23     nothing else running
+a42ac98     1,211 s                 27 of 27     beside a running ``make signoff``
+af4e27c     1,042 s (17.4 minutes)  26 of 26     beside the derivative's sign-off
+                                                 of run 025
+==========  ======================  ===========  ================================
+
+With those three moved, CI passed at f9bd11b in 1,299 s, of which the
+grade's damaged copies took 205 s, so they moved too. The compact
+derivative's four steps took 69 s, and after a42ac98 the grade's alignment
+test (135 s) moved to the grade's part of ``make signoff``. The commits
+after af4e27c change only the derivative's ``signoff`` target, which CI does
+not run, and documents.
+
+Power at the workload
+---------------------
+
+Power at the workload at TT, from each sign-off's own per-instance figures
+(``make power-report RELEASE=...``, runs 016, 020 and 024), in mW, with the
+sign-off's wire length. The SRAMs' rows hold their Liberty power plus the
+power that the limits state for them, 19.0 mW at 1.125 GHz and 21.5 mW at
+1.25 GHz. Clock power is the clock network plus the registers' internal
+power, which is mostly their clock pins'.
+
+============================  ===========  ===========  ===========
+class                         release 1.1  release 2.0  release 3.0
+============================  ===========  ===========  ===========
+clock network                 2.61         3.06         2.74
+registers                     7.97         8.63         8.01
+SRAMs                         34.64        37.40        34.65
+logic                         8.41         9.00         7.84
+total                         53.62        58.09        53.23
+clock power                   9.58         10.64        9.71
+leakage                       0.80         0.81         0.80
+wire length, mm               342.6        329.1        317.5
+============================  ===========  ===========  ===========
+
+The compact derivative has 7.3% less wire than release 1.1 and 0.57 mW less
+switching in its logic, and its clock network takes 0.13 mW more, with 416
+tree buffers below the trunk against release 1.1's 357 for the same 8,557
+core_clk sinks. Its SLVT cells, 2.8% of the cells, all come from the
+layout's timing repair, as in the other layouts. In the grade the workload
+takes the same 57.5 us as at 1.125 GHz, so the clock network draws about 11%
+more for the faster core_clk and the rest of its 17% rise comes from 110
+more tree buffers. Leakage rises by 1.2%, nearly all of it in the 599 extra
+SLVT cells. SLVT cells hold 2.7% of the grade's leakage (1.8% in releases
+1.1 and 3.0), since the SRAMs' views give 0.77 mW of the 0.81.
+
+Weaknesses
+----------
+
+Each of these passes but is worth knowing. The two listed misses have their
+rows in signoff/pending, so their checks report them open, and fail again if
+a row is removed while its miss stands, or kept once the check passes.
+
+Listed misses:
+
+* The Liberty view check fails on tap_ready's setup arc (``handoff_models``),
+  which the grade's views give 9.2 ps pessimistic at SS (6.1 at TT, 4.1 at
+  FF, run 020) and the releases' 7.0 ps at SS (5.1 at TT, 4.7 at FF) against
+  OpenSTA's flat timing, against a tolerance of 2 ps. The difference is one
+  OA332x1 arc with conditions on its side inputs, which the router's timer,
+  the views' writer, times slower. OpenSTA's own model writer was tried and
+  is 15 to 34 ps optimistic on output hold arcs, so the router's views are
+  delivered (run 012, ``doc/integration.rst``). Release 3.0 passes it.
+* Release 3.0's delivered shift SDC times every port 1.27 ps apart from the
+  sign-off's own SDC at SS, against the hand-off check's tolerance of 1 ps
+  (func within 0.79 ps, ``compact_handoff_sdc``). One plain SDC serves the
+  three corners with the scan_clk register nearest the mean arrival at every
+  corner, which is what the sign-off's procedure picks with all three
+  loaded, while the sign-off at SS alone takes another register 1.27 ps
+  away.
+
+Release 3.0:
+
+* Its global route ends with 2 gcell edges one track over the adjusted
+  capacity on M6 at the west tone column's pin edge, with free tracks there,
+  after four tries (run 022). About a third of that column's SRAM pin nets
+  reach logic west of the column, as in release 1.1, and cross it on M6, the
+  only horizontal layer over it. Detailed routing ends clean.
+* Its spare check judges every clock region by the distance from its
+  farthest flop to a group (at most 17.5 um, 14.0 um on the layout). By the
+  majority of the nearest flops the ungated region, spread in rows along two
+  edges, holds only one group and ingress one.
+* Its earliest regional gate (despread) is clocked at 129.4 ps at SS, 9.4 ps
+  above the 120 ps floor (release 1.1: 14.8 ps). The ECO stage's pad, which
+  aims the gates at 151 ps late, would have put the latest gate at 178.0 ps
+  and was taken out again.
+* Its shift hold at FF keeps 6.5 ps, the least of the four layouts. Its
+  placement census had 10 solve lane endpoints below 0 from one badly placed
+  flop, which repair after the clock tree took back (run 024).
+* Its mutants are release 1.1's, with the same four gate-only survivors,
+  which ``make test-gating-clip`` covers on the same RTL.
+
+Release 2.0:
+
+* The grade's floorplan check has a utilization ceiling of 62%, as release
+  1.1's does. Synthesis at 800 ps starts 0.4 points above the 1.125 GHz
+  grade, and the final layout is at 61.4%.
+* The grade's mutants are release 1.1's. The same four gate-only mutations
+  survive its sign-off (2 and 4 of thirty, 94 and 99 of twenty), and ``make
+  test-gating-g1250`` shows that its bench at 799 ps, with the gating probe,
+  fails each of the four damaged copies.
+* The testbench's gating probe counts a chip as 288 core_clk cycles, which is
+  320 at 799 ps. That makes the probe's window after a frame stricter, not
+  looser, and no run of the grade hits it. The locked bench is left as it is.
+* The grade's lb_clk insertion is 139.7 ps at SS (118.1 ps in the releases),
+  below the specification's 150 ps but closer to it.
+
+Releases 1.0 and 1.1:
+
+* Figures that touch the SRAMs rest on their typical-only views and are
+  estimates (timing through them, power and IR drop).
+* The ECO costs release 1.0's setup margin at SS 15.6 ps (+49.5 to
+  +33.9 ps), and the copied read multiplexer is the worst path. Its cones are
+  placed beside their loads with every cell of release 1.0 locked, and the
+  flops of release 1.0 that now also drive them keep their size (run 014; a
+  third try in run 015 with LVT on those flops came out worse).
+* The floorplan check's utilization ceiling is 62% for release 1.1 (61% for
+  release 1.0), because the ECO adds 0.4 points (61.2%).
+* Four mutants of each release's draw survive (release 1.1: 2 and 4 of
+  thirty, 94 and 99 of twenty in control logic). Each only opens a regional
+  gate when the specification says it is closed, and no port shows it. The
+  sign-off's bench may not look inside the block, so the bench reads the
+  gate enables only in its own builds, where ``make test-gating`` and ``make
+  test-gating-clip`` show that it fails each of the four, on release 1.0's
+  RTL and on release 1.1's patched RTL.
+* Hold keeps 6.8 ps in shift at FF and 9.5 ps in func at FF, against 0.
