@@ -905,6 +905,34 @@ $(STALL_DESIGN): $(BUILD)/stamps/stall_sources.sha
 .PHONY: stall-sources
 stall-sources: $(STALL_DESIGN)
 
+# Synthesis and its proof, with release 1.1's script, libraries and settings.
+# The metal-only ECO builds its new registers to match this netlist.
+.PHONY: stall-synth stall-equivalence-synth
+STALL_SYNTH_DIR := $(STALL_DIR)/synth
+STALL_SYNTH_NETLIST := $(STALL_SYNTH_DIR)/$(TOP).v
+
+$(BUILD)/stamps/stall_synth.sha: $(STALL_DESIGN) FORCE
+	$(call content_stamp,$(STALL_DESIGN) $(STALL_RTL) $(CONSTRAINTS) $(SYNTH_TOOL_INPUTS),$(SYNTH_CELL_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE) $(RTL_PARAMETERS) $(SYNTH_EFFORT))
+
+$(STALL_SYNTH_NETLIST): $(BUILD)/stamps/stall_synth.sha
+	rm -rf $(STALL_SYNTH_DIR)/stages
+	mkdir -p $(STALL_SYNTH_DIR)
+	$(SYNTH_ENV) SYNTH_RTL="$(STALL_RTL)" SYNTH_OUT=$(STALL_SYNTH_DIR) $(call synthesize,$(STALL_SYNTH_DIR))
+	grep -h 'FLOW-040' $(STALL_SYNTH_DIR)/synth.log
+
+stall-synth: $(STALL_SYNTH_NETLIST)
+
+STALL_EQ_DIR := $(STALL_DIR)/eq
+STALL_REFERENCE := $(STALL_EQ_DIR)/reference.v
+
+$(STALL_REFERENCE): $(BUILD)/stamps/stall_synth.sha
+	mkdir -p $(STALL_EQ_DIR)
+	$(call reference,$@,$(CHECK_LIBS),$(STALL_RTL)) > $(STALL_EQ_DIR)/reference.log 2>&1 || { tail -20 $(STALL_EQ_DIR)/reference.log; exit 1; }
+
+stall-equivalence-synth: $(STALL_SYNTH_NETLIST) $(STALL_REFERENCE)
+	INSERTED_OUTPUTS="$(INSERTED_OUTPUTS)" THREADS=$(THREADS) WALL_S=$(EQUIVALENCE_WALL_S) \
+	$(EQUIVALENCE) $(STALL_EQ_DIR)/synth $(STALL_SYNTH_NETLIST) $(STALL_REFERENCE) $(STALL_SYNTH_DIR)/stages $(EQ_LIBS)
+
 # The machine's tools, which no package provides
 check-tools:
 	@for command in $(TOOL_COMMANDS) openroad yosys signoff; do \
