@@ -380,7 +380,8 @@ derivative's own layout settings and checks.
        damaged copies and the placed netlist's equivalence, about 70 s.
        To make room, the grade's alignment test (135 s) moves from CI to the
        grade's part of ``make signoff``.
-     - CI's time on a clean clone, recorded in the README
+     - CI's time on a clean clone, recorded in the release notes (section
+       CI and sign-off)
 
 The review found the outline (16,329.6 um2, aspect 1.4, 2,760 sites by 392
 rows), the tone columns and their legal sites, the pins per edge on their
@@ -391,3 +392,82 @@ the sign-off's checks and the project's clock, gating and scan scripts can
 tell apart by their name prefix. It left to the implementation the
 routability at 70% density, setup and hold on such a layout, the pin placer's
 handling of colliding pins, power, scan shift and the hand-off views.
+
+Release 3.1
+-----------
+
+Release 3.1 adds STATUS.stall to release 3.0 as a metal-only ECO, built
+from the compact derivative's spare cells with no cell added, removed, moved
+or resized. Its plan was reviewed in the same way, and its four findings were
+fixed in the plan. The last column names the test or check that will judge
+each fix on the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The released spare check (``scripts/check_spare_cells.tcl``) fails on
+       release 3.1's layout however the used spares are handled. A used
+       spare keeps its prefix, so the check fails its ties, open outputs,
+       scan pins and clock reach items, and dont_touch once the ECO clears
+       it. Left out, it fails the count, which expects exactly the per-group
+       figure times 58, and the content of each donor group. Renaming does
+       not help, because the sign-off's frozen check knows cells by name and
+       sees a renamed spare as one cell removed and one added.
+     - medium
+     - Used spares keep their names. The check takes the ECO's list of used
+       spares, checks each listed cell's wiring against the written mapping,
+       counts used and unused spares together, and judges ties, outputs,
+       scan pins, clock reach and dont_touch on the unlisted cells only. Two
+       damaged cases are added: a used spare that is not listed, and a
+       listed spare still on its tie. Release 3.0's run is unchanged, and
+       dont_touch is set again on the used spares.
+     - the spare check on release 3.1's layout, with its damaged layouts
+   * - M2
+     - The stated reason for the bit did not hold. With back-to-back frames
+       a held word changes nothing that a word sent without a hold would
+       not, and a hold that lasts past chip 1 already sets STATUS.skip and
+       SKIP_COUNT. The bit is also set by holds in the reset clear stream and
+       in ring-write streams, which feed no solve.
+     - low to medium
+     - The bit is an early warning of a compensator link slower than
+       planned, set by a hold in any stream, and STATUS.skip stays the
+       indicator of a missed update. The interface specification says both.
+     - bench cases with a hold in a solve stream, in the reset clear stream
+       and in a ring-write stream, and a hold long enough to skip a solve,
+       which must set both bits
+   * - M3
+     - "The synchronized core reset" named the wrong net. The sequencer's
+       core_reset input is two flops ahead of rst_core, which clears
+       STATUS.clip. An ECO built on core_reset clears the bit two edges
+       early, and the register-by-register equivalence fails.
+     - low
+     - The sticky bit is reset by rst_core.
+     - the sign-off's equivalence of the ECO netlist with the resynthesized
+       patched RTL
+   * - M4
+     - Routing the ECO on "M1 to M7" breaks the released routing settings.
+       Signals are routed on M2 to M7, and clock nets on M5 and above with
+       their own rule. An ECO route on M1, or a clock connection without the
+       rule, would go unseen, since base_layers compares no wires.
+     - low
+     - Signals are routed on the released layers, and the two clock
+       connections on the clock nets' layers with their rule. A goal bounds
+       the nets rerouted, and M1 joins the frozen layers if the router
+       leaves it unchanged.
+     - the frozen items and goals of the ECO's sign-off
+
+The review found the spare cells' kinds and counts, the gating hazards and
+the resets sound. It took the tap_ready margin as plausible but not proven,
+with the set term taken from a leaf of the load enable's tree. The clock
+figures with two new sinks, the scan check on a rewritten chain list and
+equivalence with renamed registers were sound too. It did not check real
+nets, distances, slacks or FF hold on a database, nor CI's time, the
+hand-off's Liberty arcs, the router's collateral reroutes, or whether the
+four-state run sees the netlist built from spares.
