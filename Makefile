@@ -933,6 +933,47 @@ stall-equivalence-synth: $(STALL_SYNTH_NETLIST) $(STALL_REFERENCE)
 	INSERTED_OUTPUTS="$(INSERTED_OUTPUTS)" THREADS=$(THREADS) WALL_S=$(EQUIVALENCE_WALL_S) \
 	$(EQUIVALENCE) $(STALL_EQ_DIR)/synth $(STALL_SYNTH_NETLIST) $(STALL_REFERENCE) $(STALL_SYNTH_DIR)/stages $(EQ_LIBS)
 
+# The metal-only ECO on release 3.0's final database, in the derivative's
+# mode (make GRADE=compact stall-finish), whose rules build that database
+ifeq ($(GRADE),compact)
+STALL_RESULTS := $(abspath $(FLOW_WORK))/results/asap7/$(TOP)/stall
+STALL_LOGS := $(abspath $(FLOW_WORK))/logs/asap7/$(TOP)/stall
+STALL_MAPPING := eco_stall/mapping.txt
+STALL_ECO_SCRIPT := eco_stall/eco.tcl
+STALL_ECO_ODB := $(STALL_RESULTS)/6_1_fill.odb
+STALL_FINAL_ODB := $(STALL_RESULTS)/6_final.odb
+STALL_FINAL_DEF := $(STALL_RESULTS)/6_final.def
+STALL_FINAL_NETLIST := $(STALL_RESULTS)/6_final.v
+STALL_FINAL_SPEF := $(STALL_RESULTS)/6_final.spef
+STALL_FINAL_GDS := $(STALL_RESULTS)/6_final.gds
+
+.PHONY: stall-eco stall-finish
+
+$(BUILD)/stamps/stall_eco.sha: $(FINAL_ODB) FORCE
+	$(call content_stamp,$(FINAL_ODB) $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/chains.txt $(STALL_MAPPING) $(STALL_ECO_SCRIPT) $(FLOW_INPUTS),)
+
+$(STALL_ECO_ODB): $(BUILD)/stamps/stall_eco.sha
+	mkdir -p $(STALL_RESULTS)
+	rm -f $(STALL_RESULTS)/6_* $(STALL_RESULTS)/chains.txt $(STALL_RESULTS)/eco_nets.txt
+	cp $(FINAL_ODB) $(STALL_RESULTS)/6_0_start.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(STALL_RESULTS)/6_0_start.sdc
+	ECO_MAPPING=$(abspath $(STALL_MAPPING)) ECO_START_CHAINS=$(FLOW_RESULTS)/chains.txt \
+	    $(ORFS) $(ORFS_KEEP_SYNTH) FLOW_VARIANT=stall run RUN_SCRIPT=$(abspath $(STALL_ECO_SCRIPT)) RUN_LOG_NAME_STEM=6_0_eco > /dev/null \
+	    || { tail -20 $(STALL_LOGS)/6_0_eco.log; exit 1; }
+	grep -q '^eco: wrote .*6_1_fill.odb' $(STALL_LOGS)/6_0_eco.log || { tail -20 $(STALL_LOGS)/6_0_eco.log; exit 1; }
+	grep '^eco: ' $(STALL_LOGS)/6_0_eco.log
+	cp $(STALL_RESULTS)/6_0_start.sdc $(STALL_RESULTS)/6_1_fill.sdc
+
+stall-eco: $(STALL_ECO_ODB)
+
+$(STALL_FINAL_ODB) $(STALL_FINAL_DEF) $(STALL_FINAL_NETLIST) $(STALL_FINAL_SPEF) $(STALL_FINAL_GDS) &: $(STALL_ECO_ODB)
+	cp $(STALL_RESULTS)/6_1_fill.sdc $(STALL_RESULTS)/6_final.sdc
+	$(ORFS) $(ORFS_KEEP_SYNTH) FLOW_VARIANT=stall do-6_report do-gds > $(STALL_LOGS)/6_finish.log 2>&1 \
+	    || { tail -20 $(STALL_LOGS)/6_finish.log; exit 1; }
+
+stall-finish: $(STALL_FINAL_DEF) $(STALL_FINAL_GDS)
+endif
+
 # The machine's tools, which no package provides
 check-tools:
 	@for command in $(TOOL_COMMANDS) openroad yosys signoff; do \
@@ -1021,10 +1062,17 @@ HANDOFF_VARIANT := compact
 HANDOFF_SIGNOFF_NAME := $(TOP)_compact
 HANDOFF_LIMITS := signoff/$(TOP)_compact.limits.toml
 HANDOFF_DIR := $(BUILD)/handoff-compact
+HANDOFF_DESIGN := $(TOP)_compact
+HANDOFF_SDC_CORNERS := SS TT FF
 else
 $(error RELEASE must be 1.0, 1.1, 2.0 or 3.0, not $(RELEASE))
 endif
 HANDOFF_PENDING_PREFIX ?=
+# The name of the delivered SDCs, and the corners that get one each. Without
+# such corners one SDC of each mode serves every corner, resolved with all of
+# them loaded, as in releases 1.0 to 2.0.
+HANDOFF_DESIGN ?= $(TOP)
+HANDOFF_SDC_CORNERS ?=
 HANDOFF_RESULTS := $(abspath $(FLOW_WORK))/results/asap7/$(TOP)/$(HANDOFF_VARIANT)
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_ODB ?= $(HANDOFF_RESULTS)/6_final.odb
@@ -1037,7 +1085,17 @@ HANDOFF_MODES := func shift
 # The sign-off's SDC procedures, which the delivered SDCs are resolved from
 HANDOFF_SIGNOFF_PROCS ?= /opt/signoff/sdc.tcl
 HANDOFF_NETLIST_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v .pg.v)
-HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP).$(mode).sdc)
+# An SDC's stem is its mode, or its mode and corner (func.ss)
+handoff_lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
+handoff_upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+HANDOFF_SDC_STEMS := $(if $(HANDOFF_SDC_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(mode).$(call handoff_lower,$(corner)))),$(HANDOFF_MODES))
+HANDOFF_SDC_PREFIX := $(HANDOFF_DIR)/$(HANDOFF_DESIGN)
+HANDOFF_SDCS := $(foreach stem,$(HANDOFF_SDC_STEMS),$(HANDOFF_SDC_PREFIX).$(stem).sdc)
+# The corners that a stem's session loads, the corner that its check times,
+# and the functional SDC of a corner
+handoff_sdc_corners = $(if $(suffix $(1)),$(call handoff_upper,$(patsubst .%,%,$(suffix $(1)))),$(HANDOFF_CORNERS))
+handoff_check_corner = $(firstword $(call handoff_sdc_corners,$(1)))
+handoff_func_sdc = $(HANDOFF_SDC_PREFIX).func$(if $(HANDOFF_SDC_CORNERS),.$(call handoff_lower,$(1))).sdc
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
 HANDOFF_LAYOUT_VIEWS := $(HANDOFF_NETLIST_VIEWS) $(HANDOFF_SDCS)
@@ -1058,10 +1116,14 @@ HANDOFF_MODEL_CORNERS ?= $(HANDOFF_CORNERS)
 HANDOFF_KIT_SEQ := $(foreach corner,$(HANDOFF_CORNERS),$(foreach vt,L R SL,$(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)VT_$(corner)_nldm_220123.lib))
 HANDOFF_GATE_SEQ := $(patsubst $(KIT_LIB)/%,$(HANDOFF_WORK)/liberty/%,$(HANDOFF_KIT_SEQ))
 HANDOFF_CHECK_SCRIPTS := scripts/handoff_port_slacks.tcl scripts/common.tcl
-HANDOFF_COMPARE_SDC = FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/handoff_compare_sdc.py --netlist $(HANDOFF_DIR)/$(TOP).v \
-	--spef $(HANDOFF_DIR)/$(TOP)_SS.spef --corner SS --work $(HANDOFF_CHECK_DIR) --gate-libs $(HANDOFF_WORK)/liberty \
-	--tolerance $(HANDOFF_SDC_TOLERANCE) --sta $(STA) --openroad $(OPENROAD) --sdc-name $(HANDOFF_SDC_NAME)
-HANDOFF_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK_DIR)/sdc_$(mode).txt) \
+# $(call handoff_compare_sdc,CORNER): a per-corner SDC must also name its
+# corner and count every budget from the register that the sign-off's
+# procedures take at that corner
+handoff_compare_sdc = FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/handoff_compare_sdc.py --netlist $(HANDOFF_DIR)/$(TOP).v \
+	--spef $(HANDOFF_DIR)/$(TOP)_$(1).spef --corner $(1) --work $(HANDOFF_CHECK_DIR) --gate-libs $(HANDOFF_WORK)/liberty \
+	--tolerance $(HANDOFF_SDC_TOLERANCE) --sta $(STA) --openroad $(OPENROAD) --sdc-name $(HANDOFF_SDC_NAME) \
+	$(if $(HANDOFF_SDC_CORNERS),--per-corner)
+HANDOFF_CHECKS := $(foreach stem,$(HANDOFF_SDC_STEMS),$(HANDOFF_CHECK_DIR)/sdc_$(stem).txt) \
 	$(foreach corner,$(HANDOFF_MODEL_CORNERS),$(HANDOFF_CHECK_DIR)/model_$(corner).txt)
 
 # The GDS is copied once the sign-off run is found to be of this layout
@@ -1090,30 +1152,35 @@ $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_DIR)/$(TOP
 	@mkdir -p $(HANDOFF_WORK)
 	$(HANDOFF_PARASITICS) --signoff $(HANDOFF_SIGNOFF) --corner $* --out $@ --record $(HANDOFF_WORK)/parasitics_$*.txt
 
-# Each mode's SDC in plain SDC, resolved on the delivered SPEF with every corner
-# loaded: each command of the sign-off's SDC that calls one of its procedures
-# is written as the commands that it made. Two more sessions then read the
-# sign-off's SDC with the procedures and the delivered one alone, and the
+# Each SDC in plain SDC, resolved on the delivered SPEF with its corner alone
+# loaded, or every corner for an SDC that serves them all: each command of the
+# sign-off's SDC that calls one of its procedures is written as the commands
+# that it made. Two more sessions then read the sign-off's SDC with the
+# procedures and the delivered one alone, with the same corners, and the
 # delivered one must set exactly what the other sets.
-$(HANDOFF_DIR)/$(TOP).%.sdc: $(HANDOFF_ODB) $(HANDOFF_SPEFS) $(HANDOFF_CONSTRAINTS) $(HANDOFF_SIGNOFF_PROCS) $(HANDOFF_SCRIPTS)
+$(HANDOFF_SDC_PREFIX).%.sdc: $(HANDOFF_ODB) $(HANDOFF_SPEFS) $(HANDOFF_CONSTRAINTS) $(HANDOFF_SIGNOFF_PROCS) $(HANDOFF_SCRIPTS)
 	@mkdir -p $(HANDOFF_WORK)
-	$(HANDOFF_ENV) HANDOFF_STEP=constraints HANDOFF_MODE=$* \
-	    $(call pnr_script,scripts/handoff_views.tcl,$(HANDOFF_WORK)/constraints_$*.log)
-	$(HANDOFF_ENV) HANDOFF_STEP=constraints-state HANDOFF_MODE=$* HANDOFF_SDC_FROM=original \
+	$(HANDOFF_ENV) HANDOFF_CORNERS="$(call handoff_sdc_corners,$*)" HANDOFF_STEP=constraints HANDOFF_MODE=$(basename $*) \
+	    HANDOFF_SDC_FILE=$@ $(call pnr_script,scripts/handoff_views.tcl,$(HANDOFF_WORK)/constraints_$*.log)
+	$(HANDOFF_ENV) HANDOFF_CORNERS="$(call handoff_sdc_corners,$*)" HANDOFF_STEP=constraints-state HANDOFF_MODE=$(basename $*) \
+	    HANDOFF_SDC_FILE=$@ HANDOFF_SDC_FROM=original \
 	    $(call pnr_script,scripts/handoff_views.tcl,$(HANDOFF_WORK)/constraints_$*_original.log)
-	$(HANDOFF_ENV) HANDOFF_STEP=constraints-state HANDOFF_MODE=$* HANDOFF_SDC_FROM=delivered \
+	$(HANDOFF_ENV) HANDOFF_CORNERS="$(call handoff_sdc_corners,$*)" HANDOFF_STEP=constraints-state HANDOFF_MODE=$(basename $*) \
+	    HANDOFF_SDC_FILE=$@ HANDOFF_SDC_FROM=delivered \
 	    $(call pnr_script,scripts/handoff_views.tcl,$(HANDOFF_WORK)/constraints_$*_delivered.log)
 	grep -h '^handoff: $* ' $(HANDOFF_WORK)/constraints_$*.log $(HANDOFF_WORK)/constraints_$*_delivered.log
 
-# The SDC of the Liberty views: the delivered functional one without the input
-# drivers and without the OCV derates on every cell and net
-$(HANDOFF_WORK)/timing_view.sdc $(HANDOFF_WORK)/ocv_derates.sdc &: $(HANDOFF_DIR)/$(TOP).func.sdc $(HANDOFF_SCRIPTS)
-	$(HANDOFF_ENV) HANDOFF_STEP=timing-view $(call pnr_script,scripts/handoff_views.tcl,$(HANDOFF_WORK)/timing_view.log)
+# The SDC of each corner's Liberty view: that corner's delivered functional
+# one without the input drivers and without the OCV derates on every cell and net
+$(HANDOFF_WORK)/timing_view_%.sdc $(HANDOFF_WORK)/ocv_derates_%.sdc &: $(filter $(HANDOFF_SDC_PREFIX).func%,$(HANDOFF_SDCS)) \
+	    $(HANDOFF_SCRIPTS)
+	$(HANDOFF_ENV) HANDOFF_STEP=timing-view HANDOFF_CORNER=$* HANDOFF_SDC_FILE=$(call handoff_func_sdc,$*) \
+	    $(call pnr_script,scripts/handoff_views.tcl,$(HANDOFF_WORK)/timing_view_$*.log)
 
 # One session for each corner. With several corners loaded, every Liberty
 # view would get the slow corner's clock-to-output.
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_ODB) $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_WORK)/timing_view.sdc \
-	    $(HANDOFF_WORK)/ocv_derates.sdc $(HANDOFF_SIGNOFF_PROCS) $(HANDOFF_SCRIPTS)
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_ODB) $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_WORK)/timing_view_%.sdc \
+	    $(HANDOFF_WORK)/ocv_derates_%.sdc $(HANDOFF_SIGNOFF_PROCS) $(HANDOFF_SCRIPTS)
 	$(HANDOFF_ENV) HANDOFF_STEP=model HANDOFF_CORNER=$* $(call pnr_script,scripts/handoff_views.tcl,$(HANDOFF_WORK)/$*.log)
 	grep '^handoff: $* ' $(HANDOFF_WORK)/$*.log
 
@@ -1149,13 +1216,14 @@ test-pin-order: $(HANDOFF_DIR)/pin_order.csv
 $(HANDOFF_GATE_SEQ) &: $(HANDOFF_KIT_SEQ) scripts/handoff_gate_libs.py
 	$(PYTHON) scripts/handoff_gate_libs.py --out $(HANDOFF_WORK)/liberty $(HANDOFF_KIT_SEQ)
 
-# Port-to-register and register-to-port slacks at SS of each port group with
-# the delivered SDC alone (sta), against the sign-off's SDC with its
-# procedures (openroad), both on the delivered netlist and SPEF
-$(HANDOFF_CHECK_DIR)/sdc_%.txt: $(HANDOFF_DIR)/$(TOP).%.sdc $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_SS.spef \
+# Port-to-register and register-to-port slacks of each port group with the
+# delivered SDC alone (sta), against the sign-off's SDC with its procedures
+# (openroad), both on the delivered netlist and SPEF, at the SDC's own corner
+# (SS for an SDC that serves every corner)
+$(HANDOFF_CHECK_DIR)/sdc_%.txt: $(HANDOFF_SDC_PREFIX).%.sdc $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SPEFS) \
 	    $(HANDOFF_GATE_SEQ) $(HANDOFF_CONSTRAINTS) $(HANDOFF_SIGNOFF_PROCS) scripts/handoff_compare_sdc.py $(HANDOFF_CHECK_SCRIPTS)
 	@listed=0; grep -q '^$(HANDOFF_PENDING_PREFIX)handoff_sdc[[:space:]]' signoff/pending 2>/dev/null && listed=1; \
-	if $(HANDOFF_COMPARE_SDC) --mode $* --sdc $< --table $@; then \
+	if $(call handoff_compare_sdc,$(call handoff_check_corner,$*)) --mode $(basename $*) --sdc $< --table $@; then \
 	    if [ $$listed = 1 ]; then echo "handoff sdc passed in $*: remove its row from signoff/pending"; exit 1; fi; \
 	else \
 	    [ $$listed = 1 ] || exit 1; \
@@ -1168,11 +1236,11 @@ $(HANDOFF_CHECK_DIR)/sdc_%.txt: $(HANDOFF_DIR)/$(TOP).%.sdc $(HANDOFF_DIR)/$(TOP
 # prefix), as for the own checks of make signoff, and the log then stands for
 # the table. The SDC comparison above follows the same rule (handoff_sdc).
 $(HANDOFF_CHECK_DIR)/model_%.txt: $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_%.spef \
-	    $(HANDOFF_WORK)/timing_view.sdc $(HANDOFF_GATE_SEQ) scripts/handoff_check_models.py $(HANDOFF_CHECK_SCRIPTS)
+	    $(HANDOFF_WORK)/timing_view_%.sdc $(HANDOFF_GATE_SEQ) scripts/handoff_check_models.py $(HANDOFF_CHECK_SCRIPTS)
 	@log=$(HANDOFF_CHECK_DIR)/model_$*.log; \
 	listed=0; grep -q '^$(HANDOFF_PENDING_PREFIX)handoff_models[[:space:]]' signoff/pending 2>/dev/null && listed=1; \
 	if FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/handoff_check_models.py --corner $* --lib $< --netlist $(HANDOFF_DIR)/$(TOP).v \
-	    --spef $(HANDOFF_DIR)/$(TOP)_$*.spef --timing-view $(HANDOFF_WORK)/timing_view.sdc --work $(HANDOFF_CHECK_DIR) \
+	    --spef $(HANDOFF_DIR)/$(TOP)_$*.spef --timing-view $(HANDOFF_WORK)/timing_view_$*.sdc --work $(HANDOFF_CHECK_DIR) \
 	    --gate-libs $(HANDOFF_WORK)/liberty --tolerance $(HANDOFF_MODEL_TOLERANCE) --sta $(STA) --table $@ > $$log 2>&1; then \
 	    cat $$log; \
 	    if [ $$listed = 1 ]; then echo "handoff models passed at $*: remove its row from signoff/pending"; exit 1; fi; \
@@ -1184,19 +1252,31 @@ $(HANDOFF_CHECK_DIR)/model_%.txt: $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(T
 
 # Each case edits a copy of a delivered SDC with its sed script, and the
 # comparison, against the reference slacks of the run above, must fail with
-# the line that the case names.
-test-handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK_DIR)/sdc_$(mode).txt)
+# the line that the case names. A case is checked at its '# corner:' (SS by
+# default) and edits the SDC of its '# from:' corner (its own by default),
+# which a release with one SDC for every corner cannot do.
+test-handoff-sdc: $(foreach stem,$(HANDOFF_SDC_STEMS),$(HANDOFF_CHECK_DIR)/sdc_$(stem).txt)
 	@mkdir -p $(HANDOFF_CHECK_DIR)/cases
 	@for case in tests/cases/handoff/*.sed; do \
 	    name=$$(basename $$case .sed); \
 	    mode=$$(sed -n 's/^# mode: //p' $$case); \
 	    expected=$$(sed -n 's/^# expect: //p' $$case); \
 	    [ -n "$$mode" ] && [ -n "$$expected" ] || { echo "$$name: no '# mode:' or '# expect:' line"; exit 1; }; \
+	    corner=$$(sed -n 's/^# corner: //p' $$case); corner=$${corner:-SS}; \
+	    from=$$(sed -n 's/^# from: //p' $$case); from=$${from:-$$corner}; \
+	    if [ -n "$(HANDOFF_SDC_CORNERS)" ]; then \
+	        sdc=$(HANDOFF_SDC_PREFIX).$$mode.$${corner,,}.sdc; source=$(HANDOFF_SDC_PREFIX).$$mode.$${from,,}.sdc; \
+	    elif [ $$from = $$corner ]; then \
+	        sdc=$(HANDOFF_SDC_PREFIX).$$mode.sdc; source=$$sdc; \
+	    else \
+	        echo "$$name: not run, since release $(RELEASE) delivers one SDC for every corner"; continue; \
+	    fi; \
+	    [ -f $$sdc ] && [ -f $$source ] || { echo "$$name: no $$sdc or $$source"; exit 1; }; \
 	    damaged=$(HANDOFF_CHECK_DIR)/cases/$$name.sdc; log=$(HANDOFF_CHECK_DIR)/cases/$$name.log; \
-	    sed -f $$case $(HANDOFF_DIR)/$(TOP).$$mode.sdc > $$damaged; \
-	    ! cmp -s $$damaged $(HANDOFF_DIR)/$(TOP).$$mode.sdc || { echo "$$name: the case changes nothing in the SDC"; exit 1; }; \
-	    if $(HANDOFF_COMPARE_SDC) --mode $$mode --sdc $$damaged --name case_$$name \
-	        --reference $(HANDOFF_CHECK_DIR)/sdc_$${mode}_SS.reference.tsv > $$log 2>&1; then \
+	    sed -f $$case $$source > $$damaged; \
+	    ! cmp -s $$damaged $$sdc || { echo "$$name: the case changes nothing in the SDC"; exit 1; }; \
+	    if $(call handoff_compare_sdc,$$corner) --mode $$mode --sdc $$damaged --name case_$$name \
+	        --reference $(HANDOFF_CHECK_DIR)/sdc_$${mode}_$${corner}.reference.tsv > $$log 2>&1; then \
 	        echo "$$name: the comparison passed a bad input"; exit 1; \
 	    fi; \
 	    grep -Eq "^$$expected" $$log || { echo "$$name: no line '$$expected' in $$log"; exit 1; }; \
