@@ -9,7 +9,9 @@ every port is compared, and a table per port group is printed (a port held
 constant by case analysis counts as having no path). The run fails
 when a port's slack differs by more than the tolerance, when a port has a
 path in one session and not in the other, or when a port group that carries a
-budget has no setup path.
+budget has no setup path. An SDC written for one corner must also name that
+corner in its first line, and the table then names each clock's reference
+register in both sessions.
 """
 
 import argparse
@@ -95,6 +97,36 @@ def signoff_slacks(path):
     return ports, endpoints
 
 
+def sdc_corner(path):
+    first = open(path).readline()
+    match = re.match(r"# \S+ \S+ mode constraints \(ps, fF\) at corner (\S+),", first)
+    return match.group(1) if match else None
+
+
+def sdc_references(path):
+    """The reference pins of each clock's budgets in an SDC."""
+    found = {}
+    for line in open(path):
+        if line.lstrip().startswith("#"):
+            continue
+        match = re.search(r"-clock (\S+) .*-reference_pin \[get_pins \{([^{}]+)\}\]", line)
+        if match:
+            found.setdefault(match.group(1), set()).add(match.group(2))
+    return found
+
+
+def read_references(path):
+    if not os.path.isfile(path):
+        raise SystemExit(f"FAIL handoff sdc: no reference registers in {path}")
+    found = {}
+    for line in open(path):
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 2:
+            raise SystemExit(f"FAIL handoff sdc: cannot read {path}: {line!r}")
+        found[fields[0]] = fields[1]
+    return found
+
+
 def worst(values):
     values = [value for value in values if value is not None]
     return f"{min(values):.1f}" if values else "-"
@@ -119,7 +151,11 @@ def main():
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--table", default="", help="also write the table here")
+    parser.add_argument("--per-corner", action="store_true",
+                        help="the SDC is written for --corner alone: check its corner and reference registers")
     args = parser.parse_args()
+    if args.per_corner and args.signoff:
+        parser.error("--per-corner needs the reference session, which --signoff leaves out")
 
     root = os.getcwd()
     script = os.path.join(root, "scripts", "handoff_port_slacks.tcl")
@@ -144,7 +180,8 @@ def main():
     elif not reference:
         reference = os.path.join(args.work, f"sdc_{args.mode}_{args.corner}.reference.tsv")
         log = reference[:-4] + ".log"
-        env = dict(base_env, HANDOFF_SDC=original, HANDOFF_SDC_PROCS="1", HANDOFF_SLACKS=reference)
+        env = dict(base_env, HANDOFF_SDC=original, HANDOFF_SDC_PROCS="1", HANDOFF_SLACKS=reference,
+                   HANDOFF_REFERENCE_PINS=reference[:-4] + "_pins.tsv")
         sessions.append((run_session([args.openroad, "-exit", "-no_splash", script], env, log), log,
                          "reference (sign-off's SDC with its procedures)"))
     delivered = os.path.join(args.work, f"sdc_{name}_{args.corner}.delivered.tsv")
@@ -176,6 +213,21 @@ def main():
     else:
         ref = read_slacks(reference)
     failures = []
+    references = []
+    if args.per_corner:
+        corner = sdc_corner(args.sdc)
+        if corner is None:
+            failures.append(f"{args.sdc} names no corner in its first line")
+        elif corner != args.corner:
+            failures.append(f"{args.sdc} is written for {corner}, not {args.corner}")
+        # The router's copy of the procedures and the sign-off's may take two
+        # registers whose arrivals lie within hundredths of a picosecond, so
+        # the slacks judge the choice and the names are only reported
+        chosen = read_references(reference[:-4] + "_pins.tsv")
+        for clock, pins in sorted(sdc_references(args.sdc).items()):
+            expected = chosen.get(clock, "none")
+            same = "the same" if pins == {expected} else expected
+            references.append(f"{clock} from {', '.join(sorted(pins))} (reference: {same})")
     if set(ref) != set(new):
         failures.append(f"the sessions list different ports: {sorted(set(ref) ^ set(new))[:4]}")
 
@@ -221,6 +273,8 @@ def main():
                  str(row["paths"][1]), worst(row["ref"][1]), worst(row["new"][1]), f"{row['diff']:.2f}")
         lines.append("  ".join(f"{c:<{w}}" for c, w in zip(cells, widths)))
     lines.append("")
+    if references:
+        lines.append(f"budgets at {args.corner}: {'; '.join(references)}")
     lines.append(f"tolerance {args.tolerance:g} ps per port; reference {reference}; check {delivered}")
     text = "\n".join(lines)
     print(text)

@@ -18,6 +18,9 @@
 #                                   none for no path, or constant for a port held by case analysis
 #   HANDOFF_PINS, HANDOFF_PIN_SLACKS  optional: a file of pin names, one a line, and the
 #                                   output for their worst slacks, written the same way
+#   HANDOFF_REFERENCE_PINS          optional, with the sign-off's SDC: output of each clock and
+#                                   the register clock pin that at_mean_arrival gives it in this
+#                                   session, or - for none
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -79,6 +82,27 @@ proc main { } {
       if { ![$clock is_virtual] } {
         set_propagated_clock $clock
       }
+    }
+
+    # Reference registers
+    if { [info exists ::env(HANDOFF_REFERENCE_PINS)] && $::env(HANDOFF_REFERENCE_PINS) ne "" } {
+      set lines {}
+      foreach clock [all_clocks] {
+        if { [$clock is_virtual] } {
+          continue
+        }
+        set pin -
+        if { ![catch { at_mean_arrival [get_name $clock] } words] } {
+          set at [lsearch -exact $words -reference_pin]
+          if { $at >= 0 } {
+            set pin [get_full_name [lindex $words $at+1]]
+          }
+        }
+        lappend lines "[get_name $clock]\t$pin"
+      }
+      set pins_out [file normalize $::env(HANDOFF_REFERENCE_PINS)]
+      write_text $pins_out "[join $lines "\n"]\n"
+      puts "handoff slacks: reference registers of [llength $lines] clocks written to $pins_out"
     }
   } else {
     foreach procedure { at_mean_arrival mean_clock_arrival } {

@@ -1,11 +1,13 @@
 # Hand-off views of the final layout, one step a session (HANDOFF_STEP):
 #   layout             the abstract and the two netlists
-#   constraints        one mode's delivered SDC in plain SDC (HANDOFF_MODE), resolved
-#                      with every corner's libraries and delivered SPEF loaded
+#   constraints        one delivered SDC (HANDOFF_SDC_FILE) of a mode (HANDOFF_MODE) in
+#                      plain SDC, resolved with the libraries and delivered SPEF of
+#                      HANDOFF_CORNERS loaded, one corner or all
 #   constraints-state  what the sign-off's SDC (HANDOFF_SDC_FROM=original) or the
 #                      delivered one (delivered) sets, as write_sdc writes it; the
 #                      delivered one must set exactly what the original sets
-#   timing-view        the functional SDC for the Liberty views, from the delivered one
+#   timing-view        one corner's functional SDC for its Liberty view, from the
+#                      delivered one (HANDOFF_SDC_FILE)
 #   model              one corner's Liberty view (HANDOFF_CORNER)
 
 source [file join [file dirname [info script]] common.tcl]
@@ -398,12 +400,19 @@ proc resolve_sdc { source } {
   return [list $written $resolved]
 }
 
-proc write_constraints { odb out work top mode corners } {
+# The work files of a delivered SDC are named by its mode, or mode and corner
+# (func.ss), from its file name
+proc sdc_tag { path } {
+  return [join [lrange [split [file tail $path] .] 1 end-1] .]
+}
+
+proc write_constraints { odb out work top mode corners path } {
   load_corners $odb $out $top $corners
   set source constraints/[sdc_name $top].$mode.sdc
+  set tag [sdc_tag $path]
   set ::clock_tree_built 1
   lassign [resolve_sdc $source] written resolved
-  sdc_state $work/$mode.resolved_state.sdc
+  sdc_state $work/$tag.resolved_state.sdc
 
   set references {}
   foreach line $written {
@@ -411,28 +420,41 @@ proc write_constraints { odb out work top mode corners } {
       dict set references $clock $pin 1
     }
   }
-  set header [list \
-    "# $top $mode mode constraints (ps, fF) for the chip, in plain SDC" \
-    "# Written by scripts/handoff_views.tcl from $source with the sourced project files in place," \
-    "# on [file normalize $odb] with [join $corners {, }] loaded together." \
-    "# The sign-off's SDC gets its port budgets from procedures that measure the clock tree." \
-    "# Here each command that called one is written out, after a comment that quotes it, as the" \
-    "# commands that it made on this layout: the clocks propagated, and each budget counted from" \
-    "# the clock pin of the register nearest the mean clock arrival at every corner:"]
+  if { [llength $corners] > 1 } {
+    set header [list \
+      "# $top $mode mode constraints (ps, fF) for the chip, in plain SDC" \
+      "# Written by scripts/handoff_views.tcl from $source with the sourced project files in place," \
+      "# on [file normalize $odb] with [join $corners {, }] loaded together." \
+      "# The sign-off's SDC gets its port budgets from procedures that measure the clock tree." \
+      "# Here each command that called one is written out, after a comment that quotes it, as the" \
+      "# commands that it made on this layout: the clocks propagated, and each budget counted from" \
+      "# the clock pin of the register nearest the mean clock arrival at every corner:"]
+  } else {
+    # The first line names the corner, which the hand-off's SDC check reads
+    set header [list \
+      "# $top $mode mode constraints (ps, fF) at corner $corners, for the chip in plain SDC" \
+      "# Written by scripts/handoff_views.tcl from $source with the sourced project files in place," \
+      "# on [file normalize $odb] with $corners alone loaded, as the sign-off times each corner." \
+      "# Time the block at $corners with this file only, since every corner has an SDC of its own." \
+      "# The sign-off's SDC gets its port budgets from procedures that measure the clock tree." \
+      "# Here each command that called one is written out, after a comment that quotes it, as the" \
+      "# commands that it made on this layout: the clocks propagated, and each budget counted from" \
+      "# the clock pin of the register nearest the mean clock arrival at $corners:"]
+  }
   dict for { clock pins } $references {
     lappend header "#   $clock from [join [dict keys $pins] {, }]"
   }
-  write_text $out/$top.$mode.sdc "[join [concat $header $written] "\n"]\n"
-  check_plain_sdc $out/$top.$mode.sdc
-  expect_file $out/$top.$mode.sdc
+  write_text $path "[join [concat $header $written] "\n"]\n"
+  check_plain_sdc $path
+  expect_file $path
   dict for { clock pins } $references {
     set means {}
     foreach corner $corners {
       lappend means [format "%s %.1f" $corner [mean_clock_arrival $clock $corner]]
     }
-    puts "handoff: $mode $clock budgets from [join [dict keys $pins] {, }], mean arrival (ps) [join $means {, }]"
+    puts "handoff: $tag $clock budgets from [join [dict keys $pins] {, }], mean arrival (ps) [join $means {, }]"
   }
-  puts "handoff: $mode constraints resolved $resolved commands"
+  puts "handoff: $tag constraints resolved $resolved commands"
 }
 
 # The sorted commands of a written state, and the first few that differ
@@ -446,20 +468,20 @@ proc compare_states { label path reference_path } {
   error "$label sets [llength $mine] commands and [file tail $reference_path] [llength $theirs]; missing [llength $missing], such as [lrange $missing 0 1]; extra [llength $extra], such as [lrange $extra 0 1]"
 }
 
-proc write_constraints_state { odb out work top mode corners from } {
+proc write_constraints_state { odb out work top mode corners from delivered } {
   load_corners $odb $out $top $corners
-  set state $work/$mode.${from}_state.sdc
+  set tag [sdc_tag $delivered]
+  set state $work/$tag.${from}_state.sdc
   if { $from eq "original" } {
     set ::clock_tree_built 1
     uplevel #0 [list source constraints/[sdc_name $top].$mode.sdc]
     sdc_state $state
-    puts "handoff: $mode constraints as the sign-off reads them written to $state"
+    puts "handoff: $tag constraints as the sign-off reads them written to $state"
     return
   }
   if { $from ne "delivered" } {
     error "HANDOFF_SDC_FROM must be original or delivered, not $from"
   }
-  set delivered $out/$top.$mode.sdc
   check_plain_sdc $delivered
   foreach procedure { at_mean_arrival mean_clock_arrival } {
     if { [info commands $procedure] ne "" } {
@@ -473,9 +495,9 @@ proc write_constraints_state { odb out work top mode corners from } {
     }
   }
   sdc_state $state
-  set count [compare_states $delivered $state $work/$mode.original_state.sdc]
-  compare_states $delivered $state $work/$mode.resolved_state.sdc
-  puts "handoff: $mode constraints: $delivered alone sets the same $count commands as [sdc_name $top].$mode.sdc with the sign-off's procedures"
+  set count [compare_states $delivered $state $work/$tag.original_state.sdc]
+  compare_states $delivered $state $work/$tag.resolved_state.sdc
+  puts "handoff: $tag constraints: $delivered alone sets the same $count commands as [sdc_name $top].$mode.sdc with the sign-off's procedures"
 }
 
 # The functional SDC for the Liberty views, without the input drivers, because
@@ -484,8 +506,7 @@ proc write_constraints_state { odb out work top mode corners from } {
 # applies to the block's arcs itself. Derates on named cells (the SRAMs'
 # typical-only margin) stay. The OCV derates go to their own file for the
 # figures of the integration notes.
-proc write_timing_view { out work top } {
-  set source $out/$top.func.sdc
+proc write_timing_view { work source corner } {
   set kept [list "# Generated by scripts/handoff_views.tcl from $source," \
     "# without set_driving_cell and without the derates on every cell and net"]
   set ocv [list "# The derates on every cell and net of $source"]
@@ -506,10 +527,10 @@ proc write_timing_view { out work top } {
   if { [llength $ocv] == 1 } {
     error "$source has no derate on every cell and net to drop"
   }
-  write_text $work/timing_view.sdc "[join $kept "\n"]\n"
-  expect_file $work/timing_view.sdc
-  write_text $work/ocv_derates.sdc "[join $ocv "\n"]\n"
-  expect_file $work/ocv_derates.sdc
+  write_text $work/timing_view_$corner.sdc "[join $kept "\n"]\n"
+  expect_file $work/timing_view_$corner.sdc
+  write_text $work/ocv_derates_$corner.sdc "[join $ocv "\n"]\n"
+  expect_file $work/ocv_derates_$corner.sdc
 }
 
 # The derates that the timer holds, as {what cells early late}, and none may
@@ -601,7 +622,7 @@ proc write_corner_model { odb out work top corner } {
     read_liberty $library
   }
   read_db $odb
-  read_sdc $work/timing_view.sdc
+  read_sdc $work/timing_view_$corner.sdc
   read_spef $out/${top}_$corner.spef
   foreach clock [all_clocks] {
     if { ![$clock is_virtual] } {
@@ -628,7 +649,7 @@ proc write_corner_model { odb out work top corner } {
   puts "handoff: $corner view [string tolower [string index $note 0]][string range $note 1 end]"
 
   # Figures for the integration notes, with the constraints' OCV derates put back
-  source $work/ocv_derates.sdc
+  source $work/ocv_derates_$corner.sdc
   source [required_env HANDOFF_SIGNOFF_PROCS]
   set ::clock_tree_built 1
   set passthru {}
@@ -679,14 +700,15 @@ proc main { } {
       write_layout_views $odb $out $top
     }
     constraints {
-      write_constraints $odb $out $work $top [required_env HANDOFF_MODE] [required_env HANDOFF_CORNERS]
+      write_constraints $odb $out $work $top [required_env HANDOFF_MODE] [required_env HANDOFF_CORNERS] \
+        [required_env HANDOFF_SDC_FILE]
     }
     constraints-state {
       write_constraints_state $odb $out $work $top [required_env HANDOFF_MODE] [required_env HANDOFF_CORNERS] \
-        [required_env HANDOFF_SDC_FROM]
+        [required_env HANDOFF_SDC_FROM] [required_env HANDOFF_SDC_FILE]
     }
     timing-view {
-      write_timing_view $out $work $top
+      write_timing_view $work [required_env HANDOFF_SDC_FILE] [required_env HANDOFF_CORNER]
     }
     model {
       write_corner_model $odb $out $work $top [required_env HANDOFF_CORNER]
