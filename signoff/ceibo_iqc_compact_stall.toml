@@ -41,7 +41,8 @@ reason = "scan flops and chains are stitched after placement; scan_out is tied l
 # (run 024), so they need no entry here.
 
 # A metal-only change: release 3.0's cells, places and fill, its pins and
-# outline stay as they are
+# outline stay as they are. M1 is not kept, because every changed pin gets a
+# new M1 to M2 via from the router (18 of them, on the changed nets alone).
 [frozen]
 start = "build/flow/results/asap7/ceibo_iqc/compact/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
@@ -63,6 +64,13 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# The mapping changes the pins of 19 nets (7 new, 12 of release 3.0's,
+# counted with the two spare groups' tie nets); the router may reroute no
+# other net.
+[[goal]]
+figure = "nets_rerouted"
+max = 19
 
 # Crossings, as in release 1.1
 [[crossing]]
