@@ -489,28 +489,42 @@ check-vt: $(CHECK_ODB)
 	ODB=$(CHECK_ODB) $(call pnr_script,scripts/check_vt.tcl,$(CHECK_DIR)/check_vt.log)
 	tail -1 $(CHECK_DIR)/check_vt.log
 
-# Spare cells: content, count, spread, ties and isolation
+# Spare cells: content, count, spread, ties and isolation. An ECO's mapping
+# (SPARE_MAPPING) names the spares it used, which are judged by their wiring.
+SPARE_MAPPING ?=
 check-spare-cells: $(CHECK_ODB)
 	@mkdir -p $(CHECK_DIR)
-	ODB=$(CHECK_ODB) REPORT=$(CHECK_DIR)/spare_cells.txt \
+	ODB=$(CHECK_ODB) SPARE_MAPPING=$(SPARE_MAPPING) REPORT=$(CHECK_DIR)/spare_cells.txt \
 	    $(call pnr_script,scripts/check_spare_cells.tcl,$(CHECK_DIR)/check_spare_cells.log)
 	tail -1 $(CHECK_DIR)/check_spare_cells.log
 
-# Each case damages the layout in the check's own session, and the check must
-# fail with the message that the case names.
+# Each case damages the layout or the mapping in the check's own session, and
+# the check must fail with every message that the case names. The cases in
+# stall/ need release 3.1's mapping.
+SPARE_CASES = tests/cases/spare_cells/*.tcl $(if $(SPARE_MAPPING),tests/cases/spare_cells/stall/*.tcl)
 test-check-spare-cells: $(CHECK_ODB)
 	@mkdir -p $(CHECK_DIR)/spare_cases
-	@for case in tests/cases/spare_cells/*.tcl; do \
+	@for case in $(SPARE_CASES); do \
 	    name=$$(basename $$case .tcl); \
 	    expected=$$(sed -n 's/^# expect: //p' $$case); \
 	    [ -n "$$expected" ] || { echo "$$name: no '# expect:' line"; exit 1; }; \
 	    log=$(CHECK_DIR)/spare_cases/$$name.log; \
-	    if ODB=$(CHECK_ODB) CHECK_DAMAGE=$$case $(PNR_EXE) -exit -no_splash scripts/check_spare_cells.tcl > $$log 2>&1; then \
+	    if ODB=$(CHECK_ODB) SPARE_MAPPING=$(SPARE_MAPPING) CHECK_DAMAGE=$$case \
+	        $(PNR_EXE) -exit -no_splash scripts/check_spare_cells.tcl > $$log 2>&1; then \
 	        echo "$$name: the check passed a bad input"; exit 1; \
 	    fi; \
-	    grep -q "^FAIL $$expected" $$log || { echo "$$name: no 'FAIL $$expected' in $$log"; exit 1; }; \
+	    echo "$$expected" | while read -r message; do \
+	        grep -q "^FAIL $$message" $$log || { echo "$$name: no 'FAIL $$message' in $$log"; exit 1; }; \
+	    done || exit 1; \
 	    echo "$$name: failed as expected"; \
 	done
+
+# Both on release 3.1's layout with its ECO's mapping, in the derivative's mode
+SPARE_STALL_VARIABLES = GRADE=compact CHECK_DIR=$(BUILD)/checks-stall SPARE_MAPPING=eco_stall/mapping.txt \
+	CHECK_ODB=$(abspath $(FLOW_WORK))/results/asap7/$(TOP)/stall/6_final.odb
+.PHONY: check-spare-cells-stall test-check-spare-cells-stall
+check-spare-cells-stall test-check-spare-cells-stall:
+	$(MAKE) --no-print-directory $(SPARE_STALL_VARIABLES) $(@:-stall=)
 
 check-floorplan-final: $(CHECK_DEF)
 	@mkdir -p $(CHECK_DIR)

@@ -148,6 +148,30 @@ proc input_driver { iterm } {
   return [list [$driver getName] [[$driver getMaster] getName]]
 }
 
+# An ECO's mapping, one "instance pin net" a line
+proc read_mapping { path } {
+  if { ![file readable $path] } {
+    error "cannot read $path"
+  }
+  set entries {}
+  set number 0
+  foreach line [split [read_text $path] "\n"] {
+    incr number
+    set line [string trim $line]
+    if { $line eq "" || [string index $line 0] eq "#" } {
+      continue
+    }
+    if { [catch { llength $line } words] || $words != 3 } {
+      error "$path line $number is not 'instance pin net': $line"
+    }
+    lappend entries $line
+  }
+  if { [llength $entries] == 0 } {
+    error "$path lists no pin"
+  }
+  return $entries
+}
+
 proc check_spares { } {
   set odb [required_env ODB]
   if { ![file readable $odb] } {
@@ -156,6 +180,14 @@ proc check_spares { } {
   read_db $odb
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+
+  # The mapping is read ahead of the damage, so that a case can edit it.
+  set mapping {}
+  set with_mapping [expr { [info exists ::env(SPARE_MAPPING)] && $::env(SPARE_MAPPING) ne "" }]
+  if { $with_mapping } {
+    set mapping [read_mapping $::env(SPARE_MAPPING)]
+    puts "mapping: $::env(SPARE_MAPPING), [llength $mapping] pins"
+  }
   if { [info exists ::env(CHECK_DAMAGE)] && $::env(CHECK_DAMAGE) ne "" } {
     puts "damage: $::env(CHECK_DAMAGE)"
     source $::env(CHECK_DAMAGE)
@@ -184,6 +216,22 @@ proc check_spares { } {
   set group_names [lsort [dict keys $groups]]
   set group_count [llength $group_names]
 
+  # Used spares, with their mapped pins
+  set used [dict create]
+  foreach entry $mapping {
+    lassign $entry inst_name pin_name net_name
+    if { [string match "${::spare_prefix}*" $inst_name] } {
+      dict lappend used $inst_name [list $pin_name $net_name]
+    }
+  }
+  set used_count 0
+  foreach inst $spares {
+    if { [dict exists $used [$inst getName]] } {
+      incr used_count
+    }
+  }
+  set scope [expr { $with_mapping ? "unused " : "" }]
+
   # Count by kind
   set kinds [dict create]
   foreach inst $spares {
@@ -198,6 +246,18 @@ proc check_spares { } {
     lappend report_lines [format "%-22s %6d %9.2f" $master_name [dict get $kinds $master_name] $area]
   }
   lappend report_lines [format "%-22s %6d %9.2f" total [llength $spares] $spare_area] ""
+  if { $with_mapping } {
+    lappend report_lines "Used spare cells" "" [format "%-22s %-22s %4s" instance cell pins]
+    set used_pins 0
+    foreach inst_name [lsort [dict keys $used]] {
+      set inst [$block findInst $inst_name]
+      set master_name [expr { $inst eq "NULL" ? "missing" : [[$inst getMaster] getName] }]
+      set pins [llength [dict get $used $inst_name]]
+      incr used_pins $pins
+      lappend report_lines [format "%-22s %-22s %4d" $inst_name $master_name $pins]
+    }
+    lappend report_lines [format "%-22s %-22s %4d" total "[dict size $used] cells" $used_pins] ""
+  }
   foreach line $report_lines {
     puts $line
   }
@@ -217,7 +277,78 @@ proc check_spares { } {
   }
   judge "spare count" [expr { [llength $count_misses] == 0 }] \
     "($group_count groups, within $::group_count_min to $::group_count_max, [llength $spares] cells[expr {
+      $with_mapping ? ", $used_count used and [expr { [llength $spares] - $used_count }] unused" : "" }][expr {
       [llength $count_misses] ? ", wrong: [offenders $count_misses]" : "" }])"
+
+  # Wiring of the mapped cells
+  # A spare pin on a mapped net must be listed too, so that a used spare
+  # left out of the mapping shows here as well as in the checks of the
+  # unused ones.
+  if { $with_mapping } {
+    set wiring_misses {}
+    set listed [dict create]
+    set listed_cells [dict create]
+    set mapped_nets [dict create]
+    foreach entry $mapping {
+      lassign $entry inst_name pin_name net_name
+      set pin "$inst_name/$pin_name"
+      if { [dict exists $listed $pin] } {
+        lappend wiring_misses "$pin listed twice"
+        continue
+      }
+      dict set listed $pin $net_name
+      dict set listed_cells $inst_name 1
+      dict set mapped_nets $net_name 1
+      set inst [$block findInst $inst_name]
+      if { $inst eq "NULL" } {
+        lappend wiring_misses "no instance $inst_name"
+        continue
+      }
+      set iterm [$inst findITerm $pin_name]
+      if { $iterm eq "NULL" } {
+        lappend wiring_misses "$inst_name has no pin $pin_name"
+        continue
+      }
+      set net [$iterm getNet]
+      if { $net eq "NULL" } {
+        lappend wiring_misses "$pin open, not on $net_name"
+      } elseif { [$net getName] ne $net_name } {
+        lappend wiring_misses "$pin on [$net getName], not on $net_name"
+      }
+    }
+    foreach inst_name [dict keys $used] {
+      set inst [$block findInst $inst_name]
+      if { $inst eq "NULL" } {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if { [[$iterm getMTerm] getSigType] ni { SIGNAL CLOCK } } {
+          continue
+        }
+        set pin "$inst_name/[[$iterm getMTerm] getName]"
+        if { ![dict exists $listed $pin] } {
+          set net [$iterm getNet]
+          lappend wiring_misses "$pin [expr { $net eq "NULL" ? "open" : "on [$net getName]" }] and not listed"
+        }
+      }
+    }
+    foreach net_name [dict keys $mapped_nets] {
+      set net [$block findNet $net_name]
+      if { $net eq "NULL" } {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if { [string match "${::spare_prefix}*" $pin] && ![dict exists $listed $pin] } {
+          lappend wiring_misses "$pin on $net_name and not listed"
+        }
+      }
+    }
+    judge "wiring" [expr { [llength $wiring_misses] == 0 }] \
+      "([dict size $listed] pins of [dict size $listed_cells] cells on their mapped nets, every pin of the\
+      [dict size $used] used spares listed, no other spare pin on a mapped net[expr {
+        [llength $wiring_misses] ? ", wrong: [offenders $wiring_misses]" : "" }])"
+  }
 
   # Content, placement status and dont_touch
   set content_misses {}
@@ -236,7 +367,11 @@ proc check_spares { } {
       if { [$inst getPlacementStatus] ni { FIRM LOCKED } } {
         lappend status_misses "[$inst getName] [$inst getPlacementStatus]"
       }
-      if { [is_register $master_name] == [$inst isDoNotTouch] } {
+      if { [dict exists $used [$inst getName]] } {
+        if { ![$inst isDoNotTouch] } {
+          lappend touch_misses "[$inst getName] used, not set"
+        }
+      } elseif { [is_register $master_name] == [$inst isDoNotTouch] } {
         lappend touch_misses "[$inst getName] [expr { [$inst isDoNotTouch] ? "set" : "not set" }]"
       }
     }
@@ -265,7 +400,8 @@ proc check_spares { } {
   judge "placement status" [expr { [llength $status_misses] == 0 }] \
     "(FIRM or LOCKED[expr { [llength $status_misses] ? ", wrong: [offenders $status_misses]" : "" }])"
   judge "dont_touch" [expr { [llength $touch_misses] == 0 }] \
-    "(set on every spare but the flops[expr { [llength $touch_misses] ? ", wrong: [offenders $touch_misses]" : "" }])"
+    "(set on every [expr { $with_mapping ? "used spare and on every unused one" : "spare" }] but the flops[expr {
+      [llength $touch_misses] ? ", wrong: [offenders $touch_misses]" : "" }])"
 
   # Ties, open outputs and scan pins
   set tie_misses {}
@@ -274,6 +410,9 @@ proc check_spares { } {
   set tie_nets [dict create]
   dict for { group members } $groups {
     foreach inst $members {
+      if { [dict exists $used [$inst getName]] } {
+        continue
+      }
       set master_name [[$inst getMaster] getName]
       foreach iterm [$inst getITerms] {
         if { [[$iterm getMTerm] getSigType] ni { SIGNAL CLOCK } } {
@@ -319,22 +458,22 @@ proc check_spares { } {
     }
   }
   judge "ties" [expr { [llength $tie_misses] == 0 }] \
-    "(every spare input on its own group's tie cell[expr { [llength $tie_misses] ? ", wrong: [offenders $tie_misses]" : "" }])"
+    "(every ${scope}spare input on its own group's tie cell[expr { [llength $tie_misses] ? ", wrong: [offenders $tie_misses]" : "" }])"
   judge "open outputs" [expr { [llength $output_misses] == 0 }] \
-    "(no spare output drives a load[expr { [llength $output_misses] ? ", wrong: [offenders $output_misses]" : "" }])"
+    "(no ${scope}spare output drives a load[expr { [llength $output_misses] ? ", wrong: [offenders $output_misses]" : "" }])"
   judge "scan pins" [expr { [llength $scan_misses] == 0 }] \
-    "(SI and SE of every spare on its tie cell[expr { [llength $scan_misses] ? ", wrong: [offenders $scan_misses]" : "" }])"
+    "(SI and SE of every ${scope}spare on its tie cell[expr { [llength $scan_misses] ? ", wrong: [offenders $scan_misses]" : "" }])"
 
   # Clocks
   set reached [clocked_instances $::clock_ports]
   set clock_misses {}
   foreach inst $spares {
-    if { [dict exists $reached [$inst getName]] } {
+    if { [dict exists $reached [$inst getName]] && ![dict exists $used [$inst getName]] } {
       lappend clock_misses [dict get $reached [$inst getName]]
     }
   }
   judge "clock reach" [expr { [llength $clock_misses] == 0 }] \
-    "(no spare reached from [join $::clock_ports {, }][expr { [llength $clock_misses] ? ", reached: [offenders $clock_misses]" : "" }])"
+    "(no ${scope}spare reached from [join $::clock_ports {, }][expr { [llength $clock_misses] ? ", reached: [offenders $clock_misses]" : "" }])"
 
   # Area share of the rows
   set row_area 0.0
