@@ -451,7 +451,19 @@ doc/layout_compact.png: $(COMPACT_RESULTS)/6_final.odb scripts/layout_picture.tc
 	$(PYTHON) scripts/layout_picture.py $(COMPACT_PICTURE_DIR)/shapes.txt $@ --width $(COMPACT_PICTURE_WIDTH) \
 	    --marked-label "spare cells"
 
-picture: doc/layout.png doc/layout_1250.png doc/layout_compact.png
+# Release 3.1's final layout, with the spares that its ECO uses marked
+STALL_PICTURE_DIR := $(BUILD)/picture-stall
+STALL_PICTURE_RESULTS := $(abspath $(FLOW_WORK))/results/asap7/$(TOP)/stall
+doc/layout_stall.png: $(STALL_PICTURE_RESULTS)/6_final.odb eco_stall/mapping.txt scripts/layout_picture.tcl scripts/layout_picture.py scripts/common.tcl
+	@mkdir -p $(STALL_PICTURE_DIR)
+	awk '$$1 ~ /^spare_/ { print $$1 }' eco_stall/mapping.txt | sort -u > $(STALL_PICTURE_DIR)/marked.txt
+	PICTURE_ODB=$< PICTURE_SHAPES=$(STALL_PICTURE_DIR)/shapes.txt PICTURE_MARKED=$(STALL_PICTURE_DIR)/marked.txt \
+	    $(call pnr_script,scripts/layout_picture.tcl,$(STALL_PICTURE_DIR)/shapes.log)
+	grep '^picture: ' $(STALL_PICTURE_DIR)/shapes.log
+	$(PYTHON) scripts/layout_picture.py $(STALL_PICTURE_DIR)/shapes.txt $@ --width $(COMPACT_PICTURE_WIDTH) \
+	    --marked-label "spare cells used by the ECO"
+
+picture: doc/layout.png doc/layout_1250.png doc/layout_compact.png doc/layout_stall.png
 
 # Own checks of the final layout
 
@@ -622,6 +634,7 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST) $(GRADE_SOURCES)
 	$(MAKE) --no-print-directory check-compact-pin-order || status=1; \
 	$(MAKE) --no-print-directory test-compact-pin-order || status=1; \
 	$(MAKE) --no-print-directory test-check-spare-cells || status=1; \
+	$(MAKE) --no-print-directory stall-signoff || status=1; \
 	exit $$status
 else
 # The 1.25 GHz grade. Its sign-off compares the pins with release 1.1's final
@@ -986,6 +999,22 @@ $(STALL_FINAL_ODB) $(STALL_FINAL_DEF) $(STALL_FINAL_NETLIST) $(STALL_FINAL_SPEF)
 	    || { tail -20 $(STALL_LOGS)/6_finish.log; exit 1; }
 
 stall-finish: $(STALL_FINAL_DEF) $(STALL_FINAL_GDS)
+
+# Release 3.1's sign-off, its own checks on the ECO's layout and netlist, and
+# its pins against release 1.1's
+STALL_SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)_compact-stall
+STALL_OWN_CHECK_VARIABLES = CHECK_DIR=$(BUILD)/checks-stall CHECK_ODB=$(STALL_FINAL_ODB) CHECK_SPEF=$(STALL_FINAL_SPEF) \
+	CHECK_DEF=$(STALL_FINAL_DEF) CHECK_CHAINS=$(STALL_RESULTS)/chains.txt SCAN_NETLIST=$(STALL_FINAL_NETLIST) \
+	SCAN_CHAINS=$(STALL_RESULTS)/chains.txt SCAN_DIR=$(BUILD)/scan-stall XCHECK_DESIGN=$(STALL_DESIGN) \
+	XCHECK_NETLIST=$(STALL_FINAL_NETLIST) XCHECK_DIR=$(BUILD)/xcheck-stall SPARE_MAPPING=$(STALL_MAPPING)
+
+.PHONY: stall-signoff
+stall-signoff: $(STALL_FINAL_DEF) $(STALL_FINAL_GDS) $(STALL_SYNTH_NETLIST) $(STALL_DESIGN)
+	status=0; \
+	$(call signoff_release,$(STALL_SIGNOFF_CONFIG),$(STALL_SIGNOFF_OUT),compact_stall_,$(STALL_OWN_CHECK_VARIABLES)) \
+	$(MAKE) --no-print-directory check-compact-pin-order COMPACT_PIN_DEF=$(STALL_FINAL_DEF) COMPACT_PIN_ORDER_DIR=$(STALL_DIR)/pin_order || status=1; \
+	$(MAKE) --no-print-directory test-check-spare-cells-stall || status=1; \
+	exit $$status
 endif
 
 # The machine's tools, which no package provides

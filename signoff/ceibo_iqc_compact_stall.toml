@@ -36,9 +36,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched after placement; scan_out is tied low in the RTL"
 
-# The spare cells (spare_*) have every input tied low through their group's
-# tie cell and their outputs open; the sign-off reports nothing about them
-# (run 024), so they need no entry here.
+# The unused spare cells (spare_*) keep every input tied low and their
+# outputs open, and the eight that the ECO uses are ordinary cells of the
+# design; the sign-off reports nothing about either (timing, layout and decks
+# run on this layout), so they need no entry here.
 
 # A metal-only change: release 3.0's cells, places and fill, its pins and
 # outline stay as they are. M1 is not kept, because every changed pin gets a
@@ -46,7 +47,7 @@ reason = "scan flops and chains are stitched after placement; scan_out is tied l
 [frozen]
 start = "build/flow/results/asap7/ceibo_iqc/compact/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "release 3.1 changes only the connections of spare cells and the wires and vias of the changed nets, as a late fix on a block whose base layers are released"
+reason = "release 3.1 changes only connections (those of eight spare cells and of the two pins that they join) and the wires and vias of the changed nets, as a late fix on a block whose base layers are released"
 
 # The ECO's own goals, set before its first sign-off
 [[goal]]
