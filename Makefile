@@ -1008,6 +1008,24 @@ STALL_OWN_CHECK_VARIABLES = CHECK_DIR=$(BUILD)/checks-stall CHECK_ODB=$(STALL_FI
 	SCAN_CHAINS=$(STALL_RESULTS)/chains.txt SCAN_DIR=$(BUILD)/scan-stall XCHECK_DESIGN=$(STALL_DESIGN) \
 	XCHECK_NETLIST=$(STALL_FINAL_NETLIST) XCHECK_DIR=$(BUILD)/xcheck-stall SPARE_MAPPING=$(STALL_MAPPING)
 
+# The new paths' slacks and tap_ready's, at every corner in both modes, on
+# the sign-off's extraction of release 3.0 and of release 3.1
+.PHONY: stall-path-slacks
+STALL_SLACK_DIR := $(STALL_DIR)/path_slacks
+stall-path-slacks: $(FINAL_ODB) $(STALL_FINAL_ODB)
+	@mkdir -p $(STALL_SLACK_DIR)
+	@for release in 3.0 3.1; do \
+	    if [ $$release = 3.0 ]; then odb=$(FINAL_ODB); parasitics=$(SIGNOFF_OUT)/parasitics; \
+	    else odb=$(STALL_FINAL_ODB); parasitics=$(STALL_SIGNOFF_OUT)/parasitics; fi; \
+	    for corner in SS TT FF; do for mode in func shift; do \
+	        report=$(STALL_SLACK_DIR)/$$release.$$corner.$$mode.txt; \
+	        FLOW_HOME=$(FLOW_HOME) CORNER=$$corner MODE=$$mode ODB=$$odb SPEF=$$parasitics/$$corner.spef \
+	            SDC=constraints/$(TOP).$$mode.sdc REPORT=$$report \
+	            $(call pnr_script,scripts/eco_path_slacks.tcl,$(STALL_SLACK_DIR)/$$release.$$corner.$$mode.log); \
+	        echo "release $$release, $$corner, $$mode"; tail -n +3 $$report; \
+	    done; done; \
+	done
+
 .PHONY: stall-signoff
 stall-signoff: $(STALL_FINAL_DEF) $(STALL_FINAL_GDS) $(STALL_SYNTH_NETLIST) $(STALL_DESIGN)
 	status=0; \
