@@ -66,8 +66,8 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The mapping changes the pins of 19 nets (7 new, 12 of release 3.0's,
-# counted with the two spare groups' tie nets); the router may reroute no
+# The mapping changes the pins of 19 nets (8 new and 11 of release 3.0's,
+# the two spare groups' tie nets among them); the router may reroute no
 # other net.
 [[goal]]
 figure = "nets_rerouted"
