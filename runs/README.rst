@@ -42,6 +42,7 @@ run    commit              stage reached        WNS (ps)  TNS (ps)  hold (ps)  o
 023    371063e             full sign-off        +47.2     0         +10.4      2         0      8,184     56,285
 024    3be06da             full sign-off, PASS  +52.3     0         +6.5       2         0      8,184     56,243
 025    a42ac98, feb7e96    4 sign-offs, PASS    +52.3 e   0         +6.5 e     2 e       0      8,184 e   56,243 e
+026    43f7aca             ECO, sign-off parts  +52.4     0         +6.5       n/a       0      8,184     56,243
 =====  ==================  ===================  ========  ========  =========  ========  =====  ========  ======
 
 a. The global router's own estimate. The run stopped before extraction.
@@ -113,3 +114,9 @@ row in ``signoff.csv``, with its own checks and hand-off. Run 021 rebuilt and si
 three layouts from a clean checkout of 06ff30d with ``make signoff``
 (``021_three_layouts.rst``), and all three DEFs are those of runs 011, 014
 and 018.
+
+Run 026 is release 3.1's metal-only ECO on release 3.0's final database
+(``026_stall_eco.rst``), with its first route, which took the set term from
+the wrong leaf, and the sign-off's logic, frozen, timing, layout and decks
+groups run in parts before the bench was written. An ECO has no global route
+of its own, so overflow does not apply.
