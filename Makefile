@@ -1162,8 +1162,17 @@ HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corn
 HANDOFF_LAYOUT_VIEWS := $(HANDOFF_NETLIST_VIEWS) $(HANDOFF_SDCS)
 HANDOFF_CORNER_VIEWS := $(HANDOFF_LIBS) $(HANDOFF_SPEFS)
 HANDOFF_SCRIPTS := scripts/handoff_views.tcl scripts/common.tcl
+# The router's timer knows the SRAMs as macros only from copies of their views
+# with is_macro_cell set, without which its copy of the sign-off's procedures
+# counts their clock pins as sinks (scripts/handoff_macro_libs.py). The SDCs
+# per corner are resolved with the copies, and the SDCs of releases 1.0 to 2.0
+# as they were delivered, without them.
+HANDOFF_KIT_MACROS := $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128,$(KIT_LIB)/$(macro).lib)
+HANDOFF_MACRO_DIR := $(if $(HANDOFF_SDC_CORNERS),$(HANDOFF_WORK)/macros)
+HANDOFF_MACRO_LIBS := $(if $(HANDOFF_MACRO_DIR),$(patsubst $(KIT_LIB)/%,$(HANDOFF_MACRO_DIR)/%,$(HANDOFF_KIT_MACROS)))
 HANDOFF_ENV = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_SDC_NAME=$(HANDOFF_SDC_NAME) \
-	HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_SIGNOFF_PROCS=$(HANDOFF_SIGNOFF_PROCS) FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS)
+	HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_SIGNOFF_PROCS=$(HANDOFF_SIGNOFF_PROCS) FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) \
+	HANDOFF_MACRO_LIBS=$(HANDOFF_MACRO_DIR)
 
 # Checks of the delivered SDCs and Liberty views, in sta and openroad, which
 # time the kit's clock gates with the sign-off's copies of its SEQ libraries
@@ -1219,7 +1228,8 @@ $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_DIR)/$(TOP
 # that it made. Two more sessions then read the sign-off's SDC with the
 # procedures and the delivered one alone, with the same corners, and the
 # delivered one must set exactly what the other sets.
-$(HANDOFF_SDC_PREFIX).%.sdc: $(HANDOFF_ODB) $(HANDOFF_SPEFS) $(HANDOFF_CONSTRAINTS) $(HANDOFF_SIGNOFF_PROCS) $(HANDOFF_SCRIPTS)
+$(HANDOFF_SDC_PREFIX).%.sdc: $(HANDOFF_ODB) $(HANDOFF_SPEFS) $(HANDOFF_CONSTRAINTS) $(HANDOFF_SIGNOFF_PROCS) $(HANDOFF_SCRIPTS) \
+	    $(HANDOFF_MACRO_LIBS)
 	@mkdir -p $(HANDOFF_WORK)
 	$(HANDOFF_ENV) HANDOFF_CORNERS="$(call handoff_sdc_corners,$*)" HANDOFF_STEP=constraints HANDOFF_MODE=$(basename $*) \
 	    HANDOFF_SDC_FILE=$@ $(call pnr_script,scripts/handoff_views.tcl,$(HANDOFF_WORK)/constraints_$*.log)
@@ -1273,6 +1283,11 @@ test-pin-order: $(HANDOFF_DIR)/pin_order.csv
 	        echo "$$case: failed as expected"; \
 	    fi; \
 	done
+
+ifneq ($(HANDOFF_MACRO_DIR),)
+$(HANDOFF_MACRO_DIR)/%.lib: $(KIT_LIB)/%.lib scripts/handoff_macro_libs.py
+	$(PYTHON) scripts/handoff_macro_libs.py --out $(@D) $<
+endif
 
 $(HANDOFF_GATE_SEQ) &: $(HANDOFF_KIT_SEQ) scripts/handoff_gate_libs.py
 	$(PYTHON) scripts/handoff_gate_libs.py --out $(HANDOFF_WORK)/liberty $(HANDOFF_KIT_SEQ)

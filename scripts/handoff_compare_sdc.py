@@ -221,7 +221,7 @@ def main():
         elif corner != args.corner:
             failures.append(f"{args.sdc} is written for {corner}, not {args.corner}")
         # The router's copy of the procedures and the sign-off's may take two
-        # registers whose arrivals lie within hundredths of a picosecond, so
+        # registers whose arrivals lie a fraction of a picosecond apart, so
         # the slacks judge the choice and the names are only reported
         chosen = read_references(reference[:-4] + "_pins.tsv")
         for clock, pins in sorted(sdc_references(args.sdc).items()):

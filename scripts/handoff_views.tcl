@@ -88,6 +88,29 @@ proc write_layout_views { odb out top } {
   expect_file $out/$top.pg.v
 }
 
+# A corner's libraries, with the SRAMs' views taken from HANDOFF_MACRO_LIBS
+# where it is set (handoff_macro_libs.py), so that the sign-off's procedures
+# leave the SRAMs out of the clock sinks here too
+proc session_libraries { corner } {
+  if { ![info exists ::env(HANDOFF_MACRO_LIBS)] || $::env(HANDOFF_MACRO_LIBS) eq "" } {
+    return [corner_libraries $corner]
+  }
+  set libraries {}
+  set copies 0
+  foreach library [corner_libraries $corner] {
+    set copy [file join $::env(HANDOFF_MACRO_LIBS) [file tail $library]]
+    if { [file exists $copy] } {
+      set library $copy
+      incr copies
+    }
+    lappend libraries $library
+  }
+  if { $copies != 3 } {
+    error "found $copies of the three SRAM views in $::env(HANDOFF_MACRO_LIBS)"
+  }
+  return $libraries
+}
+
 # The final layout with the libraries and the written SPEF of the given corners
 proc load_corners { odb out top corners } {
   set several [expr { [llength $corners] > 1 }]
@@ -95,7 +118,7 @@ proc load_corners { odb out top corners } {
     define_corners {*}$corners
   }
   foreach corner $corners {
-    foreach library [corner_libraries $corner] {
+    foreach library [session_libraries $corner] {
       if { $several } {
         read_liberty -corner $corner $library
       } else {
