@@ -5,10 +5,13 @@ This is what the neighbours and software see of ``ceibo_iqc``: its ports, the
 register ring, the registers and the order of events where requests meet. The
 function behind it is in the specification, *Ceibo-IQC specification*.
 
-This document describes release 1.1, which adds the clip status (STATUS bit
-10, STATUS_CLEAR bit 10 and CLIP_ADDR at 0x048) to release 1.0. Release 1.0
-lacks it, and there STATUS bit 10 and address 0x048 read 0. Everything else is
-the same in both releases.
+This document describes release 3.1. Release 1.1 adds the clip status
+(STATUS bit 10, STATUS_CLEAR bit 10 and CLIP_ADDR at 0x048) to release 1.0,
+releases 2.0 and 3.0 have release 1.1's function, and release 3.1 adds the
+stall status (STATUS bit 11 and STATUS_CLEAR bit 11) to release 3.0. In
+release 1.0 STATUS bits 10 and 11 and address 0x048 read 0, and in releases
+1.1 to 3.0 STATUS bit 11 reads 0. Everything else is the same in every
+release.
 
 Ports
 -----
@@ -98,7 +101,8 @@ A word is transferred at each rising core_clk edge where tap_valid and
 tap_ready are both 1. tap_valid does not wait for tap_ready: the port
 register loads the next word whenever tap_ready is 1 or tap_valid is 0. While
 tap_valid is 1 and tap_ready is 0, tap_valid, tap_addr and tap_data hold
-their values. Every word is sent exactly once, in this order:
+their values. Such a cycle is a stall, and in release 3.1 it sets
+STATUS.stall. Every word is sent exactly once, in this order:
 
 =====================  ======================================================
 stream                 words
@@ -206,8 +210,11 @@ address  name           bits  function
 0x040    STATUS         10    clip: a step in a solve clipped at least one
                               of the eight fields of a stepped element's new
                               word (sticky)
+0x040    STATUS         11    stall: a tap word waited for tap_ready at
+                              least once (sticky)
 0x041    STATUS_CLEAR   7:5   write 1 to clear the sticky bit, reads 0
 0x041    STATUS_CLEAR   10    write 1 to clear STATUS.clip, reads 0
+0x041    STATUS_CLEAR   11    write 1 to clear STATUS.stall, reads 0
 0x042    SKIP_COUNT     15:0  skipped solves, saturating at 0xFFFF
 0x043    FRAME_COUNT    15:0  frames completed (solved or skipped), wrapping
 0x044    NOT_STEPPED0   15:0  elements 15..0 not stepped in the last solve
@@ -230,6 +237,22 @@ clip, a skipped solve and a TAP_CMD write change neither register. A
 STATUS_CLEAR write with bit 10 set clears STATUS.clip and keeps CLIP_ADDR, so
 software can read the address after the clear. A ring or loopback reset keeps
 both.
+
+STATUS.stall is set at every rising core_clk edge at which tap_valid is 1 and
+tap_ready is 0, in any stream: the reset clear stream, a solve's stream or the
+word of a ring write. It stays set until a STATUS_CLEAR write with bit 11 set
+or a core reset clears it, and a ring or loopback reset keeps it. Note that a
+core reset is followed by the clear stream, so the bit can read 1 right after
+a core reset when the receiver holds tap_ready low during that stream.
+
+A compensator link that keeps up with the plan takes every word in the cycle
+it is offered, so STATUS.stall is the early warning of a link slower than
+planned. It does not mean that an update was lost. STATUS.skip and SKIP_COUNT
+stay the indicator of a missed update, which happens only when a stream is
+still in progress at the end of chip 1 of the next frame. For example, a
+receiver that holds the first word of every stream for two cycles sets
+STATUS.stall at its first stream, while every update arrives and SKIP_COUNT
+stays 0.
 
 Tap table access
 ~~~~~~~~~~~~~~~~
@@ -276,7 +299,18 @@ chip 1 of the next frame                    STATUS.skip, SKIP_COUNT + 1
 chip 0 pass reaching an element that the    the pass waits for the solve
 solve has not read yet
 tap_ready low across a solve                the stream holds; the word stays
-                                            on the port until accepted
+                                            on the port until accepted, and
+                                            STATUS.stall is set
+tap_ready low during the reset clear        the clear stream holds and
+stream                                      STATUS.stall is set
+tap_ready low on the word of a ring write   the word stays on the port and
+                                            STATUS.stall is set. TAP_CMD is
+                                            answered busy until the word is
+                                            taken
+tap_ready held low until a stream is        STATUS.stall is set at the first
+still in progress at the end of chip 1      held word, and the frame's solve
+of the next frame                           is skipped with STATUS.skip and
+                                            SKIP_COUNT + 1
 ring packet during an access                dropped
 ring access during core reset               answered not ready
 lb_rst_n during a frame                     frame aborted, RUN cleared, the
@@ -303,6 +337,17 @@ lb_rst_n or ring_rst_n during a solve       the solve goes on and can set
                                             kept
 core_rst_n during a solve                   solve dropped, STATUS.clip and
                                             CLIP_ADDR read 0 after the reset
+STATUS_CLEAR of stall and a stall in one    STATUS.stall stays set
+core_clk cycle
+STATUS_CLEAR of stall while a word is held  the bit is cleared and set again
+                                            at the next edge, since the word
+                                            still waits
+core_rst_n while a word is held             the word is dropped, tap_valid
+                                            falls and STATUS.stall is
+                                            cleared. The clear stream that
+                                            follows can set it again
+lb_rst_n or ring_rst_n with STATUS.stall    STATUS.stall is kept
+set
 ==========================================  =================================
 
 Resets
