@@ -34,65 +34,127 @@ release  layout (in build/flow/results/asap7/ceibo_iqc)  sign-off run           
 3.0      ``compact/``                                    ``build/signoff/ceibo_iqc_compact``  ``build/handoff-compact``
 =======  ==============================================  ===================================  ========================
 
-============================  ============================================================
-file                          content and how it is made
-============================  ============================================================
-ceibo_iqc.gds                 the final GDS of the layout flow, copied once the sign-off
-                              run is found to be of this layout
-ceibo_iqc.lef                 abstract (``write_abstract_lef -bloat_occupied_layers``):
-                              the outline, every pin, and M1 to M7 blocked over the block
-ceibo_iqc.v                   gate netlist without fillers, decaps and taps, for timing and
-                              simulation (``write_verilog``)
-ceibo_iqc.pg.v                gate netlist with every cell and the VDD and VSS connections,
-                              for LVS at the chip (``write_verilog -include_pwr_gnd``)
-ceibo_iqc_SS.lib, _TT, _FF    one Liberty cell per corner (``write_timing_model``), each
-                              written in a session that has only that corner loaded,
-                              without the 5% OCV derate (see the derates below)
-ceibo_iqc_SS.spef, _TT, _FF   the sign-off's own extraction of the final DEF, copied from
-                              its run (see below), for flat timing
-ceibo_iqc.func.sdc            functional mode constraints in plain SDC: the project's
-                              constraint files written in place, and each port budget
-                              written out with the clock and reference pin that the
-                              sign-off's procedures give on this layout; nothing is sourced
-ceibo_iqc.shift.sdc           scan shift constraints, written the same way
-pin_order.csv                 pin order along the north and south edges (see below)
-ceibo_iqc.chains.txt          the scan chain list of the layout flow, copied
-============================  ============================================================
+===============================  ============================================================
+file                             content and how it is made
+===============================  ============================================================
+ceibo_iqc.gds                    the final GDS of the layout flow, copied once the sign-off
+                                 run is found to be of this layout
+ceibo_iqc.lef                    abstract (``write_abstract_lef -bloat_occupied_layers``):
+                                 the outline, every pin, and M1 to M7 blocked over the block
+ceibo_iqc.v                      gate netlist without fillers, decaps and taps, for timing
+                                 and simulation (``write_verilog``)
+ceibo_iqc.pg.v                   gate netlist with every cell and the VDD and VSS
+                                 connections, for LVS at the chip
+                                 (``write_verilog -include_pwr_gnd``)
+ceibo_iqc_SS.lib, _TT, _FF       one Liberty cell per corner (``write_timing_model``), each
+                                 written in a session that has only that corner loaded,
+                                 without the 5% OCV derate (see the derates below)
+ceibo_iqc_SS.spef, _TT, _FF      the sign-off's own extraction of the final DEF, copied from
+                                 its run (see below), for flat timing
+ceibo_iqc.func.sdc               releases 1.0 to 2.0: functional mode constraints in plain
+                                 SDC for all three corners, with the project's constraint
+                                 files written in place, and each port budget written out
+                                 with the clock and reference pin that the sign-off's
+                                 procedures give on this layout; nothing is sourced
+ceibo_iqc.shift.sdc              releases 1.0 to 2.0: scan shift constraints, written the
+                                 same way
+ceibo_iqc_compact.func.ss.sdc,   release 3.0: functional mode constraints, one file per
+.func.tt.sdc, .func.ff.sdc       corner, each written as above with that corner alone
+ceibo_iqc_compact.shift.ss.sdc,  release 3.0: scan shift constraints, one file per corner
+.shift.tt.sdc, .shift.ff.sdc
+pin_order.csv                    pin order along the north and south edges (see below)
+ceibo_iqc.chains.txt             the scan chain list of the layout flow, copied
+===============================  ============================================================
 
 The sign-off's SDCs take their port budgets from procedures of the sign-off
 command (``at_mean_arrival``), which measure the clock tree of the session's
 layout. The chip's timing tool does not have them, so the delivered SDCs
 hold what they set instead. A session of the router loads the final
-database, the delivered SPEF and the libraries of SS, TT and FF together, and
-runs the sign-off's SDC command by command. A command that calls a procedure,
-reads a variable or runs other Tcl is written as the SDC commands that it
-made, after a comment that quotes it. Every other command is written as it
-stands, with its comment. Each budget on core_clk, ring_clk and scan_clk thus
-reads, for example, ``set_input_delay -clock core_clk -reference_pin [get_pins
-{...}] -max 400 [get_ports {pt_in_valid pt_in_data[*]}]``. The reference pin
-is the clock pin of the register nearest the mean clock arrival at all three
-corners, and the clocks are propagated (``set_propagated_clock``), as the
-procedures set them. The header of each SDC names the registers, which change
-with every layout. The SDCs keep the sign-off's derates (see below).
+database with the delivered SPEF and libraries, and runs the sign-off's SDC
+command by command. A command that calls a procedure, reads a variable or
+runs other Tcl is written as the SDC commands that it made, after a comment
+that quotes it. Every other command is written as it stands, with its
+comment. Each budget on core_clk, ring_clk and scan_clk thus reads, for
+example, ``set_input_delay -clock core_clk -reference_pin [get_pins {...}]
+-max 400 [get_ports {pt_in_valid pt_in_data[*]}]``. The reference pin is the
+clock pin of the register nearest the mean clock arrival, and the clocks are
+propagated (``set_propagated_clock``), as the procedures set them. The header
+of each SDC names the registers, which change with every layout. The SDCs
+keep the sign-off's derates (see below).
 
-``make handoff`` checks both files. Two more router sessions read the
-sign-off's SDC with its procedures and the delivered SDC alone, and
-``write_sdc`` must give the same commands for both (3,829 in func on
-release 1.0). Then ``scripts/handoff_compare_sdc.py``
-times each mode at SS on the delivered netlist and SPEF twice: with the
-delivered SDC alone in sta, which has no such procedures, and with the
-sign-off's SDC and its procedures in openroad. It prints the worst setup and
-hold slack of each port group and fails when a port's slack differs by more
-than 1 ps, when a port has a path in one session only, or when a group that
-carries a budget (pass-through in and out, tap port in and out, loopback,
-ring in and out, scan in and out) has no setup path. The tables are kept in
-``work/checks`` of the views' folder. On release 1.0 the largest difference
-is 0.40 ps in func and none in shift. A difference comes from the reference
-pin: the procedures in a session of one corner, as at sign-off, may pick
-another register than the hand-off, which loads all three. ``make test-handoff-sdc`` edits
-copies of a delivered SDC with the cases in ``tests/cases/handoff/`` (a
-budget line removed, a budget counted from the clock port instead of its
-reference pin), and the comparison must fail on each.
+The sign-off times each corner in a session of its own, so its procedures
+take the register nearest that corner's mean. Release 3.0 is delivered the
+same way: one SDC per mode and corner, each resolved in a session that loads
+only that corner, and its first line names the corner (``# ceibo_iqc func
+mode constraints (ps, fF) at corner SS, ...``). The chip times the block at
+SS with ``ceibo_iqc_compact.func.ss.sdc`` and ``ceibo_iqc_compact.shift.ss.sdc``,
+at TT with the ``.tt`` files and at FF with the ``.ff`` files. A chip run that
+loads several corners in one session must give each corner its own file,
+since the files budget the same ports from different registers. Releases 1.0
+to 2.0 keep one SDC per mode for all three corners, resolved with SS, TT and
+FF loaded together, so their reference pin is the register nearest the mean
+at every corner at once. On release 3.0 that register missed the sign-off's
+shift budgets at SS by 1.27 ps (run 024), which is why the release has an
+SDC per corner.
+
+``make handoff`` checks every SDC. Two more router sessions, with the same
+corners loaded, read the sign-off's SDC with its procedures and the
+delivered SDC alone, and ``write_sdc`` must give the same commands for both
+(3,829 in func on release 1.0, and 3,817 in func and 3,873 in shift at every
+corner of release 3.0). Then ``scripts/handoff_compare_sdc.py`` times
+the SDC on the delivered netlist and SPEF twice: with the delivered SDC alone
+in sta, which has no such procedures, and with the sign-off's SDC and its
+procedures in openroad. A per-corner SDC is timed at its own corner, and an
+SDC for all corners at SS. The script prints the worst setup and hold slack
+of each port group and fails when a port's slack differs by more than 1 ps,
+when a port has a path in one session only, or when a group that carries a
+budget (pass-through in and out, tap port in and out, loopback, ring in and
+out, scan in and out) has no setup path. A per-corner SDC must also name the
+corner of the check in its first line. The tables are kept in
+``work/checks`` of the views' folder (``sdc_func.ss.txt`` and so on).
+
+A difference comes from the reference pin. On release 1.0, whose SDCs were
+resolved with all three corners, the largest difference is 0.40 ps in func
+and none in shift. The router's copy of the procedures runs its own code,
+and two things set it apart from the sign-off's, which runs in openroad.
+First, it knows a macro only from the Liberty attribute ``is_macro_cell``,
+which the kit's SRAM views lack, so it counted the SRAMs' clock pins as
+sinks. In the first per-corner hand-off of release 3.0 (commit 32d3f8d), with
+SS alone loaded, it took ``u_despread.u_acc_leak.u_macro/rclk`` as the
+scan_clk reference, 1.75 ps off the sign-off in shift. The per-corner
+SDCs are therefore resolved with copies of the three SRAM views that set the
+attribute, written by ``scripts/handoff_macro_libs.py`` into ``work/macros``.
+Second, its mean arrival differs slightly from the sign-off's, so it may
+still take another register a fraction of a picosecond away. The table names
+each clock's register in both sessions, and the slacks judge.
+
+For release 3.0, ``make handoff RELEASE=3.0`` at commit 0a99e27, on a new
+sign-off run of run 024's layout (final DEF sha256 accd8c3001dd..., SIGNOFF
+PASS, 30 passed, 1,365 s), gave these largest differences at any port (ps):
+
+=====  ===========================  ========================  ========================
+mode   SS                           TT                        FF
+=====  ===========================  ========================  ========================
+func   0.62 (pt_out_data[489],      0.17 (pt_in_data[164],    0.17 (tap_ready, setup)
+       hold)                        setup)
+shift  0.00                         0.00                      0.88 (lb_data[20], hold)
+=====  ===========================  ========================  ========================
+
+On the same sign-off run, the earlier SDCs for all three corners gave 0.79 ps
+in func and 1.27 ps in shift at SS, as in run 024. In shift the register
+nearest the mean at every corner lies 1.27 ps from the one nearest the SS
+mean, whether or not the SRAMs are counted. Note that shift at FF keeps only
+0.12 ps of the tolerance, because the two copies of the procedures take
+different scan_clk registers there.
+
+``make test-handoff-sdc`` edits copies of a delivered SDC with the cases in
+``tests/cases/handoff/``, and the comparison must fail on each: a budget line
+removed, a budget counted from the clock port instead of its reference pin,
+and for per-corner SDCs, the FF shift SDC handed over for SS and an SS SDC
+without its corner line. A case names its mode, the corner of the check
+(``# corner:``, SS by default) and the corner whose SDC it edits (``#
+from:``, its own by default). A release with one SDC for all corners cannot
+run a case that takes another corner's file, and the target says so.
 
 Scan shift holds scan_en, and with it the SE pin of every clock gate, at 1.
 OpenSTA then passes no rising edge through the kit's ICG cells, whose arc
@@ -110,14 +172,16 @@ SDC without its ``set_driving_cell`` line and without the four
 count the port driver's delay (about 25 ps on ASAP7) into every arc from an
 input, and the chip adds its own drivers and its own OCV derate anyway. The
 cell-delay derate on the SRAMs, which stands in for their missing slow and
-fast views, stays. The derived SDC is kept as
-``build/handoff/work/timing_view.sdc``, beside the logs.
+fast views, stays. Each corner's view is timed from that corner's functional
+SDC (in releases 1.0 to 2.0 all three take the one functional SDC), and the
+derived SDCs are kept as ``work/timing_view_SS.sdc``, ``_TT`` and ``_FF`` of
+the views' folder, beside the logs.
 
 ============================  ============================================================
 view                          derates it contains
 ============================  ============================================================
-ceibo_iqc.func.sdc,           the sign-off's: 5% OCV on every cell and net (0.95 early,
-ceibo_iqc.shift.sdc           1.05 late), and 10% on the cell delays of the three SRAM
+every delivered SDC           the sign-off's: 5% OCV on every cell and net (0.95 early,
+                              1.05 late), and 10% on the cell delays of the three SRAM
                               masters (0.90 early, 1.10 late)
 ceibo_iqc_SS.lib, _TT, _FF    no OCV derate. They are written with only the SRAMs'
                               cell-delay derate in force, and no port arc runs through an
@@ -435,6 +499,9 @@ same for edge, layer, shape and order.
 
 The clock targets at the block's registers are the same (250 to 350 ps at
 the pass-through flops at SS), so the neighbours' clocking does not change.
+The port budgets are release 1.1's too, but the release delivers its SDCs
+per corner (``ceibo_iqc_compact.func.ss.sdc`` and so on, see The hand-off),
+and the chip must read the file of the corner that it times.
 The block carries 58 groups of spare cells (names ``spare_*``), whose inputs
 are tied low and whose outputs are open. They are not in the timing views'
 arcs and take no part in scan, and a later metal-only change may use them.
