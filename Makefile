@@ -1125,8 +1125,18 @@ HANDOFF_LIMITS := signoff/$(TOP)_compact.limits.toml
 HANDOFF_DIR := $(BUILD)/handoff-compact
 HANDOFF_DESIGN := $(TOP)_compact
 HANDOFF_SDC_CORNERS := SS TT FF
+else ifeq ($(RELEASE),3.1)
+# Release 3.1 is release 3.0's layout with the metal-only ECO, and keeps its
+# design name, pins and LEF
+HANDOFF_PENDING_PREFIX := compact_stall_
+HANDOFF_VARIANT := stall
+HANDOFF_SIGNOFF_NAME := $(TOP)_compact-stall
+HANDOFF_LIMITS := signoff/$(TOP)_compact.limits.toml
+HANDOFF_DIR := $(BUILD)/handoff-stall
+HANDOFF_DESIGN := $(TOP)_compact
+HANDOFF_SDC_CORNERS := SS TT FF
 else
-$(error RELEASE must be 1.0, 1.1, 2.0 or 3.0, not $(RELEASE))
+$(error RELEASE must be 1.0, 1.1, 2.0, 3.0 or 3.1, not $(RELEASE))
 endif
 HANDOFF_PENDING_PREFIX ?=
 # The name of the delivered SDCs, and the corners that get one each. Without
