@@ -43,6 +43,7 @@ run    commit              stage reached        WNS (ps)  TNS (ps)  hold (ps)  o
 024    3be06da             full sign-off, PASS  +52.3     0         +6.5       2         0      8,184     56,243
 025    a42ac98, feb7e96    4 sign-offs, PASS    +52.3 e   0         +6.5 e     2 e       0      8,184 e   56,243 e
 026    43f7aca             ECO, sign-off parts  +52.4     0         +6.5       n/a       0      8,184     56,243
+027    1e46958             5 sign-offs, 4 PASS  +52.4 f   0         +6.5 f     n/a       0      8,184 f   56,243 f
 =====  ==================  ===================  ========  ========  =========  ========  =====  ========  ======
 
 a. The global router's own estimate. The run stopped before extraction.
@@ -54,6 +55,8 @@ c. The router's count after the ECO's incremental route. The DRC deck did not ru
 d. The 1.25 GHz grade's figures; releases 1.0 and 1.1 repeat runs 011 and 014.
 
 e. The compact derivative's figures; releases 1.0, 1.1 and 2.0 repeat runs 011, 014 and 018.
+
+f. Release 3.1's figures; releases 1.0 to 3.0 repeat runs 011, 014, 018 and 024.
 
 Runs 022 to 024 are the compact derivative (release 3.0): its first
 placement and global route with four tries at the last overflow
@@ -120,3 +123,9 @@ Run 026 is release 3.1's metal-only ECO on release 3.0's final database
 the wrong leaf, and the sign-off's logic, frozen, timing, layout and decks
 groups run in parts before the bench was written. An ECO has no global route
 of its own, so overflow does not apply.
+
+Run 027 rebuilt all five layouts from a clean checkout of 1e46958 with
+``make signoff`` (``027_five_layouts.rst``). Releases 1.0 to 3.0 passed with
+the DEFs of runs 011, 014, 018 and 024, and release 3.1's layout is run
+026's. Its sign-off failed only the bench items, since that commit held
+release 1.1's bench, and the record check.
