@@ -1060,6 +1060,10 @@ compact-place compact-check-floorplan compact-equivalence:
 compact-pin-order:
 	$(MAKE) --no-print-directory check-compact-pin-order test-compact-pin-order COMPACT_PIN_DEF=$(COMPACT_RESULTS)/3_5_place_dp.def
 
+# Release 3.1's steps in CI: its synthesis and the proof against its
+# patched RTL
+STALL_CI_STEPS := stall-synth stall-equivalence-synth
+
 # What CI runs. Every step runs, and the target fails if any failed.
 # Release 1.0's bench through the sign-off command, its early sign-off on the
 # placed DEF and its four-state reset run are left to make signoff, whose full
@@ -1072,7 +1076,7 @@ compact-pin-order:
 CI_STEPS := check-tools test-gating synth place check-placement test-check-placement equivalence \
 	check-floorplan test-check-floorplan scan-shift test-scan-shift test-xcheck \
 	check-cases signoff-ci-clip test-clip-probe test-gating-clip clip-synth clip-equivalence-synth \
-	$(G1250_CI_STEPS) $(COMPACT_CI_STEPS)
+	$(G1250_CI_STEPS) $(COMPACT_CI_STEPS) $(STALL_CI_STEPS)
 ci:
 	failed=; passed=0; count=0; \
 	for step in $(CI_STEPS); do \
