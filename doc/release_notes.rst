@@ -154,6 +154,40 @@ six damaged copies in ``test-compact-pin-order``), its hand-off (``make
 handoff RELEASE=3.0``), whose Liberty views pass the view check that releases
 1.0 to 2.0 miss, and its power report (``make power-report RELEASE=3.0``).
 
+Release 3.1, STATUS.stall as a metal-only ECO
+---------------------------------------------
+
+Release 3.1 (``ceibo_iqc_compact-stall``) adds STATUS bit 11, the sticky
+stall bit and its clear, to release 3.0 by changing metal alone. Its patches
+of the RTL, model, cases and bench (``eco_stall/``) go on top of release
+1.1's in a copy of the sources under build/stall, whose resynthesized RTL is
+the sign-off's files.synth. The ECO stage (``eco_stall/eco.tcl``, ``make
+GRADE=compact stall-finish``) reads release 3.0's final database, connects
+eight spare cells of groups g006 and g007 and two pins of other cells as the
+committed mapping says (``eco_stall/mapping.txt``), stitches the two flops
+into chain 2 and routes only the 19 changed nets. No cell is added, removed,
+moved or resized, and the fill stays. The specification's section Metal-only
+ECO (release 3.1) gives the gates, reused nets, distances, clock and scan
+connections, and the design review findings M1 to M4.
+
+What the ECO needed (runs 026 and 027):
+
+* the set term from net5012, the load enable's second inverter, with a spare
+  inverter for the polarity, since the first inverter's extra load cost
+  tap_ready's worst path 8.6 ps on the flow's timing;
+* the spare check with the ECO's list of used spares, which checks their
+  wiring against the mapping and judges ties, outputs, scan pins and clock
+  reach on the unused ones (``make GRADE=compact check-spare-cells-stall``,
+  with 16 damaged layouts);
+* the hand-off's SDCs written per mode and corner, which closed release
+  3.0's listed miss ``compact_handoff_sdc`` for releases 3.0 and 3.1.
+
+Its sign-off configuration (``signoff/ceibo_iqc_compact_stall.toml``)
+includes the compact derivative's locked limits, keeps release 3.0's base
+layers, ports, pins, pin order and outline, and sets the ECO's goals before
+the run: no cell added, removed, moved or resized and at most 19 nets
+rerouted. M1 is not kept, because every changed pin gets a new M1 to M2 via.
+
 Clean rebuilds
 --------------
 
@@ -180,6 +214,10 @@ run    commit            result                                      time
 025    a42ac98, feb7e96  all four releases, SIGNOFF PASS (29, 30,    6,267 s, and
                          30 and 30 passed), DEFs as runs 011, 014,   1,780 s for the
                          018 and 024                                 derivative again
+027    1e46958           all five layouts, SIGNOFF PASS for 1.0 to   7,230 s
+                         3.0, release 3.1 FAIL on release 1.1's
+                         bench only, DEFs as runs 011, 014, 018,
+                         024 and 026
 =====  ================  ==========================================  ==================
 
 In run 016 every own check passed on both layouts and both hand-offs were
@@ -298,9 +336,9 @@ SLVT cells. SLVT cells hold 2.7% of the grade's leakage (1.8% in releases
 Weaknesses
 ----------
 
-Each of these passes but is worth knowing. The two listed misses have their
-rows in signoff/pending, so their checks report them open, and fail again if
-a row is removed while its miss stands, or kept once the check passes.
+Each of these passes but is worth knowing. The listed miss has its
+row in signoff/pending, so its check reports it open, and fails again if
+the row is removed while the miss stands, or kept once the check passes.
 
 Listed misses:
 
@@ -312,13 +350,24 @@ Listed misses:
   the views' writer, times slower. OpenSTA's own model writer was tried and
   is 15 to 34 ps optimistic on output hold arcs, so the router's views are
   delivered (run 012, ``doc/integration.rst``). Release 3.0 passes it.
-* Release 3.0's delivered shift SDC times every port 1.27 ps apart from the
-  sign-off's own SDC at SS, against the hand-off check's tolerance of 1 ps
-  (func within 0.79 ps, ``compact_handoff_sdc``). One plain SDC serves the
-  three corners with the scan_clk register nearest the mean arrival at every
-  corner, which is what the sign-off's procedure picks with all three
-  loaded, while the sign-off at SS alone takes another register 1.27 ps
-  away.
+
+Release 3.0's delivered shift SDC was 1.27 ps off the sign-off's own at
+SS with one SDC for all corners (``compact_handoff_sdc``, run 024). It now
+delivers one SDC per mode and corner, written with the SRAM views marked as
+macros, within 0.62 ps in func and 0.88 ps in shift of the sign-off at each
+corner (``make handoff RELEASE=3.0`` at 0a99e27), so the row is closed. Shift
+at FF keeps 0.12 ps of the 1 ps tolerance, because the router's copy of the
+sign-off's procedure picks its reference register a fraction of a
+picosecond apart.
+
+Release 3.1:
+
+* The spare check cannot tell which nets the ECO created, so a pin of a cell
+  other than a spare that joined an ECO net beyond the mapping would go
+  unseen by it. The sign-off's equivalence and frozen checks see such a
+  change.
+* Its mutants and coverage are those of its patched bench; see the status
+  in the README.
 
 Release 3.0:
 
