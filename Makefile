@@ -619,6 +619,8 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST) $(CLIP_FINAL_DEF) $(CLIP_FIN
 	$(call signoff_release,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),,SCAN_NETLIST=$(FINAL_NETLIST)) \
 	$(MAKE) --no-print-directory check-clip-except || status=1; \
 	$(call signoff_release,$(CLIP_SIGNOFF_CONFIG),$(CLIP_SIGNOFF_OUT),clip_,$(CLIP_OWN_CHECK_VARIABLES)) \
+	$(MAKE) --no-print-directory test-clip-probe || status=1; \
+	$(MAKE) --no-print-directory test-stall-probe || status=1; \
 	$(MAKE) --no-print-directory GRADE=1250 signoff || status=1; \
 	$(MAKE) --no-print-directory check-compact-pin-reference || status=1; \
 	$(MAKE) --no-print-directory GRADE=compact signoff || status=1; \
@@ -1035,6 +1037,32 @@ stall-signoff: $(STALL_FINAL_DEF) $(STALL_FINAL_GDS) $(STALL_SYNTH_NETLIST) $(ST
 	exit $$status
 endif
 
+# The copy's bench, its coverage and its mutants through the sign-off command
+.PHONY: signoff-ci-stall check-cases-stall test-stall-probe
+signoff-ci-stall: $(STALL_DESIGN)
+	signoff run $(STALL_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci-stall -j $(THREADS)
+
+# The copy's bench cases against its own generator and model
+check-cases-stall: $(STALL_DESIGN)
+	cd $(STALL_DIR) && $(PYTHON) model/make_cases.py --check
+
+# A clear that meets a stall, and the stall bit edge by edge, are read from
+# inside dut in the copy's own build (+test=stallmeet, which also runs the
+# holds and resets of the sign-off's runs). It must pass on the patched RTL and
+# fail on each damaged copy under tests/cases/stall with the message that the
+# case names.
+STALL_PROBE_DIR := $(abspath $(STALL_DIR)/probe)
+
+test-stall-probe: $(STALL_DESIGN)
+	$(call damaged_copies,$(STALL_DIR),$(STALL_PROBE_DIR),tests/cases/stall,+test=stallmeet)
+
+# The four mutants that survive the sign-off's draw, as for release 1.1, only
+# open a regional gate, so the copy's bench with its gating probe must fail on
+# each of the four damaged copies of the gating cases.
+.PHONY: test-gating-stall
+test-gating-stall: $(STALL_DESIGN)
+	$(call damaged_copies,$(STALL_DIR),$(abspath $(STALL_DIR)/gating),tests/cases/gating,)
+
 # The machine's tools, which no package provides
 check-tools:
 	@for command in $(TOOL_COMMANDS) openroad yosys signoff; do \
@@ -1060,9 +1088,12 @@ compact-place compact-check-floorplan compact-equivalence:
 compact-pin-order:
 	$(MAKE) --no-print-directory check-compact-pin-order test-compact-pin-order COMPACT_PIN_DEF=$(COMPACT_RESULTS)/3_5_place_dp.def
 
-# Release 3.1's steps in CI: its synthesis and the proof against its
-# patched RTL
-STALL_CI_STEPS := stall-synth stall-equivalence-synth
+# Release 3.1's steps in CI: its bench, coverage and mutants, its cases, its
+# synthesis and the proof against its patched RTL. To make room, release
+# 1.1's bench through the sign-off command (350 s) and its clear probe
+# (279 s) run in make signoff, whose release 1.1 sign-off runs the same bench,
+# coverage and mutants, as does release 3.1's stall probe.
+STALL_CI_STEPS := signoff-ci-stall check-cases-stall stall-synth stall-equivalence-synth
 
 # What CI runs. Every step runs, and the target fails if any failed.
 # Release 1.0's bench through the sign-off command, its early sign-off on the
@@ -1075,7 +1106,7 @@ STALL_CI_STEPS := stall-synth stall-equivalence-synth
 # 799 ps (make test-g1250-alignment, 135 s).
 CI_STEPS := check-tools test-gating synth place check-placement test-check-placement equivalence \
 	check-floorplan test-check-floorplan scan-shift test-scan-shift test-xcheck \
-	check-cases signoff-ci-clip test-clip-probe test-gating-clip clip-synth clip-equivalence-synth \
+	check-cases test-gating-clip clip-synth clip-equivalence-synth \
 	$(G1250_CI_STEPS) $(COMPACT_CI_STEPS) $(STALL_CI_STEPS)
 ci:
 	failed=; passed=0; count=0; \
