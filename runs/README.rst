@@ -44,6 +44,7 @@ run    commit              stage reached        WNS (ps)  TNS (ps)  hold (ps)  o
 025    a42ac98, feb7e96    4 sign-offs, PASS    +52.3 e   0         +6.5 e     2 e       0      8,184 e   56,243 e
 026    43f7aca             ECO, sign-off parts  +52.4     0         +6.5       n/a       0      8,184     56,243
 027    1e46958             5 sign-offs, 4 PASS  +52.4 f   0         +6.5 f     n/a       0      8,184 f   56,243 f
+028    19660e9             ECO, full, PASS      +52.4     0         +6.5       n/a       0      8,184     56,243
 =====  ==================  ===================  ========  ========  =========  ========  =====  ========  ======
 
 a. The global router's own estimate. The run stopped before extraction.
@@ -129,3 +130,6 @@ Run 027 rebuilt all five layouts from a clean checkout of 1e46958 with
 the DEFs of runs 011, 014, 018 and 024, and release 3.1's layout is run
 026's. Its sign-off failed only the bench items, since that commit held
 release 1.1's bench, and the record check.
+
+Run 028 signed off release 3.1 with its patched bench at 19660e9
+(``028_stall_signoff.rst``) and wrote its row in ``signoff.csv``.

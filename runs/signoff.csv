@@ -55,3 +55,17 @@ ceibo_iqc_compact,setup_slack_ns,0.052313
 ceibo_iqc_compact,synth_cells,46124
 ceibo_iqc_compact,timed_endpoints,38874
 ceibo_iqc_compact,wire_length_um,317533
+ceibo_iqc_compact-stall,bench_frame_cycles,18429
+ceibo_iqc_compact-stall,cell_area_um2,8183.64
+ceibo_iqc_compact-stall,core_area_um2,15774.4
+ceibo_iqc_compact-stall,die_area_um2,16329.6
+ceibo_iqc_compact-stall,excepted_endpoints,242
+ceibo_iqc_compact-stall,exceptions,17
+ceibo_iqc_compact-stall,hold_slack_ns,0.006503
+ceibo_iqc_compact-stall,max_delays_ns,0.889
+ceibo_iqc_compact-stall,period_ns,0.889
+ceibo_iqc_compact-stall,power_mw,53.2378
+ceibo_iqc_compact-stall,setup_slack_ns,0.052368
+ceibo_iqc_compact-stall,synth_cells,45967
+ceibo_iqc_compact-stall,timed_endpoints,38882
+ceibo_iqc_compact-stall,wire_length_um,317640
