@@ -27,3 +27,16 @@ cases in place of release 1.1's bench run and clear probe, which moved to
 make signoff. Not run in this record: the stall probe with its damaged RTL
 copies (``make test-stall-probe``, in make signoff) and the hand-off of
 release 3.1.
+
+Repeated at 5e15de5
+-------------------
+
+The stall probe then showed two weaknesses of that bench: the ring reset
+test let random holds set the bit again before its read, so a copy whose
+ring reset clears the bit passed the port checks, and a copy that decodes
+the clear from bit 10 hung until the watchdog. Commit 5e15de5 runs the rest
+of that stream without holds and caps the clear wait at 400 cycles. The
+same sign-off command at 5e15de5 gave SIGNOFF PASS ceibo_iqc_compact-stall
+again (29 passed, 1,895 s), the record row unchanged, and ``make
+test-stall-probe`` failed all seven damaged RTL copies with their own
+messages. CI on a clean clone of 5e15de5 passed 28 of 28 steps in 1,010 s.

@@ -44,7 +44,7 @@ run    commit              stage reached        WNS (ps)  TNS (ps)  hold (ps)  o
 025    a42ac98, feb7e96    4 sign-offs, PASS    +52.3 e   0         +6.5 e     2 e       0      8,184 e   56,243 e
 026    43f7aca             ECO, sign-off parts  +52.4     0         +6.5       n/a       0      8,184     56,243
 027    1e46958             5 sign-offs, 4 PASS  +52.4 f   0         +6.5 f     n/a       0      8,184 f   56,243 f
-028    19660e9             ECO, full, PASS      +52.4     0         +6.5       n/a       0      8,184     56,243
+028    19660e9, 5e15de5    ECO, full, PASS      +52.4     0         +6.5       n/a       0      8,184     56,243
 =====  ==================  ===================  ========  ========  =========  ========  =====  ========  ======
 
 a. The global router's own estimate. The run stopped before extraction.
