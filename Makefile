@@ -1212,7 +1212,7 @@ HANDOFF_SCRIPTS := scripts/handoff_views.tcl scripts/common.tcl
 # counts their clock pins as sinks (scripts/handoff_macro_libs.py). The SDCs
 # per corner are resolved with the copies, and the SDCs of releases 1.0 to 2.0
 # as they were delivered, without them.
-HANDOFF_KIT_MACROS := $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128,$(KIT_LIB)/$(macro).lib)
+HANDOFF_KIT_MACROS := $(MACRO_LIBS)
 HANDOFF_MACRO_DIR := $(if $(HANDOFF_SDC_CORNERS),$(HANDOFF_WORK)/macros)
 HANDOFF_MACRO_LIBS := $(if $(HANDOFF_MACRO_DIR),$(patsubst $(KIT_LIB)/%,$(HANDOFF_MACRO_DIR)/%,$(HANDOFF_KIT_MACROS)))
 HANDOFF_ENV = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_SDC_NAME=$(HANDOFF_SDC_NAME) \
