@@ -1287,7 +1287,11 @@ $(HANDOFF_SDC_PREFIX).%.sdc: $(HANDOFF_ODB) $(HANDOFF_SPEFS) $(HANDOFF_CONSTRAIN
 	grep -h '^handoff: $* ' $(HANDOFF_WORK)/constraints_$*.log $(HANDOFF_WORK)/constraints_$*_delivered.log
 
 # The SDC of each corner's Liberty view: that corner's delivered functional
-# one without the input drivers and without the OCV derates on every cell and net
+# one without the input drivers and without the OCV derates on every cell and net.
+# Both are kept beside the logs, where the integration notes name them, rather
+# than removed as intermediate files.
+HANDOFF_VIEW_SDCS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/timing_view_$(corner).sdc $(HANDOFF_WORK)/ocv_derates_$(corner).sdc)
+.SECONDARY: $(HANDOFF_VIEW_SDCS)
 $(HANDOFF_WORK)/timing_view_%.sdc $(HANDOFF_WORK)/ocv_derates_%.sdc &: $(filter $(HANDOFF_SDC_PREFIX).func%,$(HANDOFF_SDCS)) \
 	    $(HANDOFF_SCRIPTS)
 	$(HANDOFF_ENV) HANDOFF_STEP=timing-view HANDOFF_CORNER=$* HANDOFF_SDC_FILE=$(call handoff_func_sdc,$*) \

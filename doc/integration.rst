@@ -6,7 +6,9 @@ core_clk at 889 ps, or at 800 ps in the 1.25 GHz grade, ``ceibo_iqc_1250``
 (release 2.0), which has the same outline and pins. The compact derivative,
 ``ceibo_iqc_compact`` (release 3.0), is the same block at 889 ps in
 151.200 x 108.000 um, with the pins in the same order on every edge (see
-Compact derivative at the end). It sits in the chip between the beamformer above it and
+Compact derivative at the end). Release 3.1 is release 3.0 changed in metal
+only, to add the status bit STATUS.stall (see Metal-only change at the end).
+It sits in the chip between the beamformer above it and
 the element compensators below it. The 513-bit pass-through bus enters on the
 north edge and leaves on the south edge two core_clk cycles later, straight
 below, and the tap port leaves on the south edge too. The loopback comes in on
@@ -22,17 +24,19 @@ database. The views are written by sessions of the router from that database.
 The GDS and the chain list are copied from the same layout run, and the SPEF
 from the sign-off run of that layout, so all of them describe one layout.
 Release 1.0 is the default, ``make handoff RELEASE=1.1`` writes release
-1.1, the clip ECO, ``make handoff RELEASE=2.0`` the 1.25 GHz grade and
-``make handoff RELEASE=3.0`` the compact derivative:
+1.1, the clip ECO, ``make handoff RELEASE=2.0`` the 1.25 GHz grade,
+``make handoff RELEASE=3.0`` the compact derivative and ``make handoff
+RELEASE=3.1`` its metal-only change:
 
-=======  ==============================================  ===================================  ========================
-release  layout (in build/flow/results/asap7/ceibo_iqc)  sign-off run                         views
-=======  ==============================================  ===================================  ========================
-1.0      ``base/``                                       ``build/signoff/ceibo_iqc``          ``build/handoff``
-1.1      ``clip/``                                       ``build/signoff/ceibo_iqc-clip``     ``build/handoff-clip``
-2.0      ``g1250/``                                      ``build/signoff/ceibo_iqc_1250``     ``build/handoff-1250``
-3.0      ``compact/``                                    ``build/signoff/ceibo_iqc_compact``  ``build/handoff-compact``
-=======  ==============================================  ===================================  ========================
+=======  ==============================================  =========================================  =========================
+release  layout (in build/flow/results/asap7/ceibo_iqc)  sign-off run                               views
+=======  ==============================================  =========================================  =========================
+1.0      ``base/``                                       ``build/signoff/ceibo_iqc``                ``build/handoff``
+1.1      ``clip/``                                       ``build/signoff/ceibo_iqc-clip``           ``build/handoff-clip``
+2.0      ``g1250/``                                      ``build/signoff/ceibo_iqc_1250``           ``build/handoff-1250``
+3.0      ``compact/``                                    ``build/signoff/ceibo_iqc_compact``        ``build/handoff-compact``
+3.1      ``stall/``                                      ``build/signoff/ceibo_iqc_compact-stall``  ``build/handoff-stall``
+=======  ==============================================  =========================================  =========================
 
 ===============================  ============================================================
 file                             content and how it is made
@@ -58,9 +62,9 @@ ceibo_iqc.func.sdc               releases 1.0 to 2.0: functional mode constraint
                                  procedures give on this layout; nothing is sourced
 ceibo_iqc.shift.sdc              releases 1.0 to 2.0: scan shift constraints, written the
                                  same way
-ceibo_iqc_compact.func.ss.sdc,   release 3.0: functional mode constraints, one file per
+ceibo_iqc_compact.func.ss.sdc,   releases 3.0 and 3.1: functional mode constraints, one file per
 .func.tt.sdc, .func.ff.sdc       corner, each written as above with that corner alone
-ceibo_iqc_compact.shift.ss.sdc,  release 3.0: scan shift constraints, one file per corner
+ceibo_iqc_compact.shift.ss.sdc,  releases 3.0 and 3.1: scan shift constraints, one file per corner
 .shift.tt.sdc, .shift.ff.sdc
 pin_order.csv                    pin order along the north and south edges (see below)
 ceibo_iqc.chains.txt             the scan chain list of the layout flow, copied
@@ -146,6 +150,21 @@ nearest the mean at every corner lies 1.27 ps from the one nearest the SS
 mean, whether or not the SRAMs are counted. Note that shift at FF keeps only
 0.12 ps of the tolerance, because the two copies of the procedures take
 different scan_clk registers there.
+
+For release 3.1, ``make handoff RELEASE=3.1`` at commit a19805f, on the
+sign-off run of run 028 (final DEF sha256 2c023c497be6..., SIGNOFF PASS, 29
+passed), gave these largest differences at any port (ps). The two new flops
+move each clock's mean arrival, so some SDCs take another reference register
+than release 3.0's (at SS, ``solve_read_element[3]`` for ``[4]``):
+
+=====  ===========================  ========================  ===========================
+mode   SS                           TT                        FF
+=====  ===========================  ========================  ===========================
+func   0.62 (pt_out_data[503],      0.84 (tap_valid, hold)    0.26 (pt_out_data[503],
+       hold)                                                  setup)
+shift  0.00                         0.41 (pt_out_valid,       0.05 (lb_data[35], setup)
+                                    setup)
+=====  ===========================  ========================  ===========================
 
 ``make test-handoff-sdc`` edits copies of a delivered SDC with the cases in
 ``tests/cases/handoff/``, and the comparison must fail on each: a budget line
@@ -506,3 +525,32 @@ The block carries 58 groups of spare cells (names ``spare_*``), whose inputs
 are tied low and whose outputs are open. They are not in the timing views'
 arcs and take no part in scan, and a later metal-only change may use them.
 
+Metal-only change
+-----------------
+
+Release 3.1, ``ceibo_iqc_compact-stall``, is release 3.0 with one sticky
+status bit more, STATUS.stall (bit 11), made in metal alone from the spare
+cells: it is set at each core_clk edge at which the tap port holds a word
+(tap_valid 1, tap_ready 0), and a STATUS_CLEAR write with bit 11 set clears
+it (see the interface specification). What the neighbours see change:
+
+* The register ring reads STATUS bit 11, which releases 1.0 to 3.0 read as
+  0, and a clear with bit 11 set now clears it. Software that writes
+  STATUS_CLEAR with every bit set clears it too.
+* tap_ready drives one more pin inside the block, the set term of the new
+  bit. Its port budget is unchanged, and its setup slack at SS moves by less
+  than 0.1 ps (flat timing on the sign-off's extraction: 919.29 ps in
+  release 3.0, 919.36 ps in release 3.1, with a budget of 0 ps).
+* Two more flops in scan, both in chain 2 ahead of ``u_regs.ring_ack``, so
+  that chain is 613 flops long instead of 611 (see the release's
+  ``ceibo_iqc.chains.txt``); the scan ports and the other chains are as
+  they were.
+
+What stays as in release 3.0: every cell and its place, the outline, the
+pins (name, edge, layer, shape, position and order; the LEF and
+``pin_order.csv`` are byte for byte release 3.0's), the clocks, the port
+budgets and the clock targets at the block's registers. The delivered SDCs
+differ from release 3.0's only in the reference registers that the
+procedures take (see above). On the arcs that the view check times, the
+Liberty views differ from release 3.0's by at most 0.07 ps (tap_ready setup
+at SS and TT).

@@ -133,3 +133,9 @@ release 1.1's bench, and the record check.
 
 Run 028 signed off release 3.1 with its patched bench at 19660e9
 (``028_stall_signoff.rst``) and wrote its row in ``signoff.csv``.
+
+Run 029 wrote release 3.1's hand-off at a19805f from run 028's sign-off run
+(``029_stall_handoff.rst``), with every check of the views and their damaged
+cases passing, and tried OpenSTA's model writer again for the
+``handoff_models`` row, whose output hold arcs stayed 18 to 27 ps
+optimistic. It built no layout, so it has no row in the table.
