@@ -502,11 +502,14 @@ check-vt: $(CHECK_ODB)
 	tail -1 $(CHECK_DIR)/check_vt.log
 
 # Spare cells: content, count, spread, ties and isolation. An ECO's mapping
-# (SPARE_MAPPING) names the spares it used, which are judged by their wiring.
+# (SPARE_MAPPING) names the spares it used, which are judged by their wiring,
+# and the connections of the layout that it started from (SPARE_BASE, written
+# by the same script) must hold for every pin that the mapping does not list.
 SPARE_MAPPING ?=
-check-spare-cells: $(CHECK_ODB)
+SPARE_BASE ?=
+check-spare-cells: $(CHECK_ODB) $(SPARE_BASE)
 	@mkdir -p $(CHECK_DIR)
-	ODB=$(CHECK_ODB) SPARE_MAPPING=$(SPARE_MAPPING) REPORT=$(CHECK_DIR)/spare_cells.txt \
+	ODB=$(CHECK_ODB) SPARE_MAPPING=$(SPARE_MAPPING) SPARE_BASE=$(SPARE_BASE) REPORT=$(CHECK_DIR)/spare_cells.txt \
 	    $(call pnr_script,scripts/check_spare_cells.tcl,$(CHECK_DIR)/check_spare_cells.log)
 	tail -1 $(CHECK_DIR)/check_spare_cells.log
 
@@ -514,14 +517,14 @@ check-spare-cells: $(CHECK_ODB)
 # the check must fail with every message that the case names. The cases in
 # stall/ need release 3.1's mapping.
 SPARE_CASES = tests/cases/spare_cells/*.tcl $(if $(SPARE_MAPPING),tests/cases/spare_cells/stall/*.tcl)
-test-check-spare-cells: $(CHECK_ODB)
+test-check-spare-cells: $(CHECK_ODB) $(SPARE_BASE)
 	@mkdir -p $(CHECK_DIR)/spare_cases
 	@for case in $(SPARE_CASES); do \
 	    name=$$(basename $$case .tcl); \
 	    expected=$$(sed -n 's/^# expect: //p' $$case); \
 	    [ -n "$$expected" ] || { echo "$$name: no '# expect:' line"; exit 1; }; \
 	    log=$(CHECK_DIR)/spare_cases/$$name.log; \
-	    if ODB=$(CHECK_ODB) SPARE_MAPPING=$(SPARE_MAPPING) CHECK_DAMAGE=$$case \
+	    if ODB=$(CHECK_ODB) SPARE_MAPPING=$(SPARE_MAPPING) SPARE_BASE=$(SPARE_BASE) CHECK_DAMAGE=$$case \
 	        $(PNR_EXE) -exit -no_splash scripts/check_spare_cells.tcl > $$log 2>&1; then \
 	        echo "$$name: the check passed a bad input"; exit 1; \
 	    fi; \
@@ -531,9 +534,15 @@ test-check-spare-cells: $(CHECK_ODB)
 	    echo "$$name: failed as expected"; \
 	done
 
-# Both on release 3.1's layout with its ECO's mapping, in the derivative's mode
+# Both on release 3.1's layout with its ECO's mapping and release 3.0's
+# connections, in the derivative's mode
+SPARE_STALL_BASE := $(BUILD)/checks-stall/base_connections.txt
 SPARE_STALL_VARIABLES = GRADE=compact CHECK_DIR=$(BUILD)/checks-stall SPARE_MAPPING=eco_stall/mapping.txt \
-	CHECK_ODB=$(abspath $(FLOW_WORK))/results/asap7/$(TOP)/stall/6_final.odb
+	SPARE_BASE=$(SPARE_STALL_BASE) CHECK_ODB=$(abspath $(FLOW_WORK))/results/asap7/$(TOP)/stall/6_final.odb
+$(SPARE_STALL_BASE): $(COMPACT_RESULTS)/6_final.odb scripts/check_spare_cells.tcl scripts/common.tcl
+	@mkdir -p $(@D)
+	ODB=$< WRITE_CONNECTIONS=$@ $(call pnr_script,scripts/check_spare_cells.tcl,$(@D)/base_connections.log)
+	tail -1 $(@D)/base_connections.log
 .PHONY: check-spare-cells-stall test-check-spare-cells-stall
 check-spare-cells-stall test-check-spare-cells-stall:
 	$(MAKE) --no-print-directory $(SPARE_STALL_VARIABLES) $(@:-stall=)
@@ -674,17 +683,24 @@ CLIP_DESIGN := $(CLIP_DIR)/design.json
 CLIP_RTL = $(addprefix $(CLIP_DIR)/,$(RELEASED_RTL))
 CLIP_SIGNOFF_CONFIG := signoff/$(TOP)_clip.toml
 
+# $(call patched_copy,DIR,PATCHES): the sources that a patched release reads
+# (rtl, tb, model and release 1.1's bench cases) copied into DIR, with PATCHES
+# applied in their order. Releases 1.1, 2.0 and 3.1 are made so.
+define patched_copy
+	rm -rf $(1)/rtl $(1)/tb $(1)/model $(1)/tests
+	mkdir -p $(1)/tests/cases
+	cp -r rtl tb model $(1)/
+	cp -r $(addprefix tests/cases/,$(CLIP_CASES)) $(1)/tests/cases/
+	for patch in $(2); do \
+	    patch -d $(1) -p1 -s --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+endef
+
 $(BUILD)/stamps/clip_sources.sha: FORCE
 	$(call content_stamp,$(CLIP_PATCHES) $(CLIP_FROZEN_SOURCES) design.json scripts/patched_design.py,$(CLIP_PATCHES))
 
 $(CLIP_DESIGN): $(BUILD)/stamps/clip_sources.sha
-	rm -rf $(CLIP_DIR)/rtl $(CLIP_DIR)/tb $(CLIP_DIR)/model $(CLIP_DIR)/tests
-	mkdir -p $(CLIP_DIR)/tests/cases
-	cp -r rtl tb model $(CLIP_DIR)/
-	cp -r $(addprefix tests/cases/,$(CLIP_CASES)) $(CLIP_DIR)/tests/cases/
-	for patch in $(CLIP_PATCHES); do \
-	    patch -d $(CLIP_DIR) -p1 -s --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
-	done
+	$(call patched_copy,$(CLIP_DIR),$(CLIP_PATCHES))
 	$(PYTHON) scripts/patched_design.py design.json --prefix $(CLIP_DIR) --out $@
 
 clip-sources: $(CLIP_DESIGN)
@@ -702,13 +718,7 @@ $(BUILD)/stamps/g1250_sources.sha: FORCE
 	$(call content_stamp,$(CLIP_PATCHES) $(G1250_PATCHES) $(CLIP_FROZEN_SOURCES) design.json scripts/patched_design.py,$(CLIP_PATCHES) $(G1250_PATCHES) $(G1250_PERIOD_NS) $(G1250_BENCH_PERIOD_NS))
 
 $(G1250_DESIGN): $(BUILD)/stamps/g1250_sources.sha
-	rm -rf $(G1250_DIR)/rtl $(G1250_DIR)/tb $(G1250_DIR)/model $(G1250_DIR)/tests
-	mkdir -p $(G1250_DIR)/tests/cases
-	cp -r rtl tb model $(G1250_DIR)/
-	cp -r $(addprefix tests/cases/,$(CLIP_CASES)) $(G1250_DIR)/tests/cases/
-	for patch in $(CLIP_PATCHES) $(G1250_PATCHES); do \
-	    patch -d $(G1250_DIR) -p1 -s --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
-	done
+	$(call patched_copy,$(G1250_DIR),$(CLIP_PATCHES) $(G1250_PATCHES))
 	$(PYTHON) scripts/patched_design.py design.json --prefix $(G1250_DIR) --out $@ \
 	    --core-period-ns $(G1250_PERIOD_NS) --bench-period-ns $(G1250_BENCH_PERIOD_NS) \
 	    --flow-config flow/config_1250.mk --flow-sdc constraints/$(TOP)_1250.flow.sdc
@@ -922,13 +932,7 @@ $(BUILD)/stamps/stall_sources.sha: FORCE
 	$(call content_stamp,$(CLIP_PATCHES) $(STALL_PATCHES) $(CLIP_FROZEN_SOURCES) design.json scripts/patched_design.py,$(CLIP_PATCHES) $(STALL_PATCHES))
 
 $(STALL_DESIGN): $(BUILD)/stamps/stall_sources.sha
-	rm -rf $(STALL_DIR)/rtl $(STALL_DIR)/tb $(STALL_DIR)/model $(STALL_DIR)/tests
-	mkdir -p $(STALL_DIR)/tests/cases
-	cp -r rtl tb model $(STALL_DIR)/
-	cp -r $(addprefix tests/cases/,$(CLIP_CASES)) $(STALL_DIR)/tests/cases/
-	for patch in $(CLIP_PATCHES) $(STALL_PATCHES); do \
-	    patch -d $(STALL_DIR) -p1 -s --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
-	done
+	$(call patched_copy,$(STALL_DIR),$(CLIP_PATCHES) $(STALL_PATCHES))
 	$(PYTHON) scripts/patched_design.py design.json --prefix $(STALL_DIR) --out $@ --flow-config flow/config_compact.mk
 
 .PHONY: stall-sources
@@ -1034,6 +1038,7 @@ stall-signoff: $(STALL_FINAL_DEF) $(STALL_FINAL_GDS) $(STALL_SYNTH_NETLIST) $(ST
 	$(call signoff_release,$(STALL_SIGNOFF_CONFIG),$(STALL_SIGNOFF_OUT),compact_stall_,$(STALL_OWN_CHECK_VARIABLES)) \
 	$(MAKE) --no-print-directory check-compact-pin-order COMPACT_PIN_DEF=$(STALL_FINAL_DEF) COMPACT_PIN_ORDER_DIR=$(STALL_DIR)/pin_order || status=1; \
 	$(MAKE) --no-print-directory test-check-spare-cells-stall || status=1; \
+	$(MAKE) --no-print-directory test-gating-stall || status=1; \
 	exit $$status
 endif
 

@@ -427,7 +427,9 @@ each fix on the ECO.
        scan pins, clock reach and dont_touch on the unlisted cells only. Two
        damaged cases are added: a used spare that is not listed, and a
        listed spare still on its tie. Release 3.0's run is unchanged, and
-       dont_touch is set again on the used spares.
+       dont_touch is set again on the used spares. Every pin that the
+       mapping does not list must keep its net from release 3.0's final
+       database, so that no other cell's pin joins an ECO net unseen.
      - the spare check on release 3.1's layout, with its damaged layouts
    * - M2
      - The stated reason for the bit did not hold. With back-to-back frames

@@ -177,8 +177,9 @@ What the ECO needed (runs 026 and 027):
   tap_ready's worst path 8.6 ps on the flow's timing;
 * the spare check with the ECO's list of used spares, which checks their
   wiring against the mapping and judges ties, outputs, scan pins and clock
-  reach on the unused ones (``make GRADE=compact check-spare-cells-stall``,
-  with 16 damaged layouts);
+  reach on the unused ones, and holds every other pin to its net in release
+  3.0 (``make GRADE=compact check-spare-cells-stall``, with 18 damaged
+  layouts);
 * the hand-off's SDCs written per mode and corner, which closed release
   3.0's listed miss ``compact_handoff_sdc`` for releases 3.0 and 3.1.
 
@@ -247,39 +248,51 @@ layout flow through detailed placement with its floorplan, placement and
 scan checks and their bad cases, equivalence of the placed netlist with the
 RTL, the scan shift simulation through every chain and the bad cases of the
 four-state reset run. For release 1.1 it checks both sets of bench cases,
-runs the patched RTL's bench, coverage and mutants through the sign-off
-command, the clip probe and its damaged copy, the gating probe on the
-patched RTL and its four damaged copies (``make test-gating-clip``), and
-proves the patched synthesis equal to the patched RTL. For the 1.25 GHz
-grade it runs the bench through the sign-off command at 799 ps and the
-grade's synthesis and placement with equivalence of the placed netlist. For
-the compact derivative, whose synthesis and bench are release 1.1's and run
-already, it runs the layout through detailed placement with the spare cells,
-the floorplan check, the pin order against release 1.1 with its six damaged
-copies, and equivalence of the placed netlist.
+runs the gating probe on the patched RTL and its four damaged copies
+(``make test-gating-clip``), and proves the patched synthesis equal to the
+patched RTL. For the 1.25 GHz grade it runs the bench through the sign-off
+command at 799 ps and the grade's synthesis and placement with equivalence
+of the placed netlist. For the compact derivative, whose synthesis and bench
+are release 1.1's and run already, it runs the layout through detailed
+placement with the spare cells, the floorplan check, the pin order against
+release 1.1 with its six damaged copies, and equivalence of the placed
+netlist. For release 3.1 it runs the patched bench, coverage and mutants
+through the sign-off command (``make signoff-ci-stall``), checks the bench
+cases against their generator and model (``make check-cases-stall``), and
+proves the resynthesized patched RTL equal to the patched RTL (``make
+stall-synth stall-equivalence-synth``).
 
 ``make signoff`` builds every stage from a clean checkout to GDS: release
 1.0 with its own ECO stage, then release 1.1's patched synthesis and ECO on
 release 1.0's final database, then the 1.25 GHz grade, then the compact
-derivative. It runs the sign-off command in full on all four and the
-project's own checks on all four layouts, with the grade's pin order
-compared with release 1.1's position for position, and the derivative's edge
-by edge in order, after checking that the derivative's committed excerpt of
-release 1.1's pins (``flow/reference_pins_compact.def``) matches the rebuilt
-layout. It also runs release 1.0's bench, coverage and mutants through the
-sign-off command, its early sign-off on the placed DEF and its four-state
-reset run, on the same sources or on the final layout, and the grade's
-coverage and mutants, its alignment test at 800 and 799 ps (``make
-test-g1250-alignment``) and its four gate-only damaged copies at 799 ps
-(``make test-gating-g1250``), whose RTL is release 1.1's and whose copies CI
-runs on release 1.1's sources.
+derivative, and last release 3.1's metal-only ECO on the derivative's final
+database. It runs the sign-off command in full on all five and the
+project's own checks on all five layouts, with the grade's pin order
+compared with release 1.1's position for position, and the derivative's and
+release 3.1's edge by edge in order, after checking that the derivative's
+committed excerpt of release 1.1's pins (``flow/reference_pins_compact.def``)
+matches the rebuilt layout. The spare check runs on both compact layouts,
+on release 3.1's with its mapping and release 3.0's connections, each with
+its damaged layouts. It also runs release 1.0's bench, coverage and mutants
+through the sign-off command, its early sign-off on the placed DEF and its
+four-state reset run, on the same sources or on the final layout; release
+1.1's clip probe with its damaged copy (``make test-clip-probe``); release
+3.1's stall probe with its seven damaged copies (``make test-stall-probe``)
+and the gating probe's four damaged copies on its patched RTL (``make
+test-gating-stall``); and the grade's coverage and mutants, its alignment
+test at 800 and 799 ps (``make test-g1250-alignment``) and its four
+gate-only damaged copies at 799 ps (``make test-gating-g1250``), whose RTL
+is release 1.1's and whose copies CI runs on release 1.1's sources.
 
 These tests left CI for its time, which aims at about 20 minutes on a clean
 clone. Release 1.0's bench, coverage and mutants, its early sign-off and its
 four-state reset run were in CI until the grade's steps took it to 24
 minutes (1,442 s on a clean clone of 75256a6, where the grade's bench step
 also failed, 26 of 27 steps passing, because it did not build the grade's
-copy of the sources first).
+copy of the sources first). When release 3.1's bench, coverage and mutants
+joined CI, release 1.1's run of the same through the sign-off command
+(350 s), which its full sign-off in ``make signoff`` repeats, and its clip
+probe (279 s) moved to ``make signoff``.
 
 ==========  ======================  ===========  ================================
 commit      time                    steps        notes
@@ -290,14 +303,18 @@ f9bd11b     1,299 s (21.7 minutes)  24 of 24     nothing else running
 a42ac98     1,211 s                 27 of 27     beside a running ``make signoff``
 af4e27c     1,042 s (17.4 minutes)  26 of 26     beside the derivative's sign-off
                                                  of run 025
+19660e9     1,148 s (19.1 minutes)  28 of 28     release 3.1's steps in, after
+                                                 the move
+5e15de5     1,010 s (16.8 minutes)  28 of 28
+27de0fd     940 s (15.7 minutes)    28 of 28
 ==========  ======================  ===========  ================================
 
 With those three moved, CI passed at f9bd11b in 1,299 s, of which the
 grade's damaged copies took 205 s, so they moved too. The compact
 derivative's four steps took 69 s, and after a42ac98 the grade's alignment
-test (135 s) moved to the grade's part of ``make signoff``. The commits
-after af4e27c change only the derivative's ``signoff`` target, which CI does
-not run, and documents.
+test (135 s) moved to the grade's part of ``make signoff``. Release 3.1's
+four steps joined CI at 19660e9, with the move of release 1.1's bench run
+and clip probe described above.
 
 Power at the workload
 ---------------------
@@ -362,10 +379,13 @@ picosecond apart.
 
 Release 3.1:
 
-* The spare check cannot tell which nets the ECO created, so a pin of a cell
-  other than a spare that joined an ECO net beyond the mapping would go
-  unseen by it. The sign-off's equivalence and frozen checks see such a
-  change.
+* The spare check could not tell which nets the ECO created, so a pin of a
+  cell other than a spare that joined an ECO net beyond the mapping went
+  unseen by it. It now compares every pin that the mapping does not list
+  (221,398 on the layout) with its net in release 3.0's final database, and
+  fails on any pin that moved, appeared or went (the item ``connections``;
+  damaged layouts ``other_pin_on_eco_net``, a flop's scan input moved onto
+  the sticky bit's net, and ``base_missing``). Mended after run 029.
 * Its mutants and coverage are those of its patched bench; see the status
   in the README.
 

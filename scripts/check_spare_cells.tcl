@@ -172,6 +172,44 @@ proc read_mapping { path } {
   return $entries
 }
 
+# Every signal and clock pin of the block as "instance/pin net", "-" where open
+proc connection_lines { block } {
+  set lines {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if { [[$iterm getMTerm] getSigType] ni { SIGNAL CLOCK } } {
+        continue
+      }
+      set net [$iterm getNet]
+      lappend lines "[$inst getName]/[[$iterm getMTerm] getName] [expr { $net eq "NULL" ? "-" : [$net getName] }]"
+    }
+  }
+  return $lines
+}
+
+proc read_connections { path } {
+  if { ![file readable $path] } {
+    error "cannot read $path"
+  }
+  set connections [dict create]
+  set number 0
+  foreach line [split [string trimright [read_text $path] "\n"] "\n"] {
+    incr number
+    if { $number == 1 && [string index $line 0] eq "#" } {
+      continue
+    }
+    set fields [split $line " "]
+    if { [llength $fields] != 2 || [lindex $fields 0] eq "" || [lindex $fields 1] eq "" } {
+      error "$path line $number is not 'instance/pin net': $line"
+    }
+    dict set connections {*}$fields
+  }
+  if { [dict size $connections] == 0 } {
+    error "$path lists no pin"
+  }
+  return $connections
+}
+
 proc check_spares { } {
   set odb [required_env ODB]
   if { ![file readable $odb] } {
@@ -348,6 +386,46 @@ proc check_spares { } {
       "([dict size $listed] pins of [dict size $listed_cells] cells on their mapped nets, every pin of the\
       [dict size $used] used spares listed, no other spare pin on a mapped net[expr {
         [llength $wiring_misses] ? ", wrong: [offenders $wiring_misses]" : "" }])"
+
+    # Against the connections of the layout that the ECO started from
+    # (SPARE_BASE), every pin that the mapping does not list must be on the
+    # net that it was on there, so that no pin of another cell joins or
+    # leaves a net unseen.
+    if { [info exists ::env(SPARE_BASE)] && $::env(SPARE_BASE) ne "" } {
+      set base [read_connections $::env(SPARE_BASE)]
+      set connection_misses {}
+      set compared 0
+      set seen [dict create]
+      foreach inst [$block getInsts] {
+        set inst_name [$inst getName]
+        foreach iterm [$inst getITerms] {
+          if { [[$iterm getMTerm] getSigType] ni { SIGNAL CLOCK } } {
+            continue
+          }
+          set pin "$inst_name/[[$iterm getMTerm] getName]"
+          set net [$iterm getNet]
+          set net_name [expr { $net eq "NULL" ? "-" : [$net getName] }]
+          dict set seen $pin 1
+          if { [dict exists $listed $pin] } {
+            continue
+          }
+          incr compared
+          if { ![dict exists $base $pin] } {
+            lappend connection_misses "$pin is new"
+          } elseif { [dict get $base $pin] ne $net_name } {
+            lappend connection_misses "$pin on $net_name, was on [dict get $base $pin]"
+          }
+        }
+      }
+      dict for { pin net_name } $base {
+        if { ![dict exists $seen $pin] } {
+          lappend connection_misses "$pin (on $net_name) is gone"
+        }
+      }
+      judge "connections" [expr { [llength $connection_misses] == 0 }] \
+        "($compared pins outside the mapping on the nets of [file tail $::env(SPARE_BASE)][expr {
+          [llength $connection_misses] ? ", wrong: [offenders $connection_misses]" : "" }])"
+    }
   }
 
   # Content, placement status and dont_touch
@@ -739,6 +817,20 @@ proc check_spares { } {
   if { [info exists ::env(REPORT)] && $::env(REPORT) ne "" } {
     write_text $::env(REPORT) "[join $report_lines "\n"]\n"
   }
+}
+
+# WRITE_CONNECTIONS: write the connections of ODB for a later SPARE_BASE, and stop
+if { [info exists ::env(WRITE_CONNECTIONS)] && $::env(WRITE_CONNECTIONS) ne "" } {
+  if { [catch {
+    read_db [required_env ODB]
+    set lines [connection_lines [ord::get_db_block]]
+    write_text $::env(WRITE_CONNECTIONS) "# connections of [required_env ODB]\n[join $lines "\n"]\n"
+    puts "spare cells: wrote [llength $lines] connections to $::env(WRITE_CONNECTIONS)"
+  } message] } {
+    puts "FAIL the connections could not be written: $message"
+    exit 1
+  }
+  exit 0
 }
 
 if { [catch { check_spares } message] } {

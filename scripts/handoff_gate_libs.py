@@ -12,11 +12,10 @@ passes the clock, and the arc for the closed gate stays. Nothing else changes,
 and each line keeps its number.
 """
 
-import argparse
-import gzip
-import os
 import re
 import sys
+
+from liberty_copy import LibertyEditError, copy_libraries
 
 OPEN_GATE = re.compile(r'^\s*when\s*:\s*"\(ENA\) \+ \(!ENA \* SE\)"\s*;\s*$')
 CELL = re.compile(r'^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)')
@@ -24,46 +23,28 @@ PIN = re.compile(r'^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)')
 TIMING = re.compile(r'^\s*timing\s*\(\s*\)\s*\{')
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--out", required=True, help="folder for the copies")
-    parser.add_argument("libraries", nargs="+")
-    args = parser.parse_args()
-    os.makedirs(args.out, exist_ok=True)
-    for path in args.libraries:
-        opener = gzip.open if path.endswith(".gz") else open
-        with opener(path, "rt") as source:
-            lines = source.read().split("\n")
-        cell, pin, removed, timing = "", "", 0, None
-        depth = 0
-        for number, line in enumerate(lines):
-            match = CELL.match(line)
-            if match:
-                cell = match.group(1)
-            match = PIN.match(line)
-            if match:
-                pin = match.group(1)
-            if TIMING.match(line):
-                timing = depth
-            depth += line.count("{") - line.count("}")
-            if timing is not None and depth <= timing:
-                timing = None
-            if timing is not None and cell.startswith("ICG") and pin == "GCLK" and OPEN_GATE.match(line):
-                lines[number] = re.match(r"\s*", line).group(0)
-                removed += 1
-        if removed == 0:
-            print(f"FAIL handoff gate libraries: {path} has no ICG arc with the open-gate condition")
-            return 1
-        name = os.path.basename(path)
-        if name.endswith(".gz"):
-            name = name[:-3]
-        target = os.path.join(args.out, name)
-        with open(target + ".tmp", "w") as out:
-            out.write("\n".join(lines))
-        os.replace(target + ".tmp", target)
-        print(f"handoff gate libraries: {target}, {removed} conditions removed")
-    return 0
+def open_gate_arcs_off(path, lines):
+    cell, pin, removed, timing = "", "", 0, None
+    depth = 0
+    for number, line in enumerate(lines):
+        match = CELL.match(line)
+        if match:
+            cell = match.group(1)
+        match = PIN.match(line)
+        if match:
+            pin = match.group(1)
+        if TIMING.match(line):
+            timing = depth
+        depth += line.count("{") - line.count("}")
+        if timing is not None and depth <= timing:
+            timing = None
+        if timing is not None and cell.startswith("ICG") and pin == "GCLK" and OPEN_GATE.match(line):
+            lines[number] = re.match(r"\s*", line).group(0)
+            removed += 1
+    if removed == 0:
+        raise LibertyEditError("has no ICG arc with the open-gate condition")
+    return lines, f"{removed} conditions removed"
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.exit(copy_libraries(__doc__.splitlines()[0], "handoff gate libraries", open_gate_arcs_off))
