@@ -760,30 +760,37 @@ check-cases: $(CLIP_DESIGN)
 	$(PYTHON) model/make_cases.py --check
 	cd $(CLIP_DIR) && $(PYTHON) model/make_cases.py --check
 
-CLIP_SYNTH_DIR := $(CLIP_DIR)/synth
-CLIP_SYNTH_NETLIST := $(CLIP_SYNTH_DIR)/$(TOP).v
+# $(call patched_synthesis_rules,NAME,PREFIX): synthesis of a patched copy's
+# RTL ($(PREFIX)_RTL, under $(PREFIX)_DIR) with release 1.0's script,
+# libraries and settings, and its proof against that RTL, as the targets
+# NAME-synth and NAME-equivalence-synth. Releases 1.1 and 3.1 are made so.
+define patched_synthesis_rules
+$(2)_SYNTH_DIR := $$($(2)_DIR)/synth
+$(2)_SYNTH_NETLIST := $$($(2)_SYNTH_DIR)/$$(TOP).v
+$(2)_EQ_DIR := $$($(2)_DIR)/eq
+$(2)_REFERENCE := $$($(2)_EQ_DIR)/reference.v
 
-$(BUILD)/stamps/clip_synth.sha: $(CLIP_DESIGN) FORCE
-	$(call content_stamp,$(CLIP_DESIGN) $(CLIP_RTL) $(CONSTRAINTS) $(SYNTH_TOOL_INPUTS),$(SYNTH_CELL_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE) $(RTL_PARAMETERS) $(SYNTH_EFFORT))
+$$(BUILD)/stamps/$(1)_synth.sha: $$($(2)_DESIGN) FORCE
+	$$(call content_stamp,$$($(2)_DESIGN) $$($(2)_RTL) $$(CONSTRAINTS) $$(SYNTH_TOOL_INPUTS),$$(SYNTH_CELL_LIBS) $$(MACRO_LIBS) $$(SYNTH_DONT_USE) $$(RTL_PARAMETERS) $$(SYNTH_EFFORT))
 
-$(CLIP_SYNTH_NETLIST): $(BUILD)/stamps/clip_synth.sha
-	rm -rf $(CLIP_SYNTH_DIR)/stages
-	mkdir -p $(CLIP_SYNTH_DIR)
-	$(SYNTH_ENV) SYNTH_RTL="$(CLIP_RTL)" SYNTH_OUT=$(CLIP_SYNTH_DIR) $(call synthesize,$(CLIP_SYNTH_DIR))
-	grep -h 'FLOW-040' $(CLIP_SYNTH_DIR)/synth.log
+$$($(2)_SYNTH_NETLIST): $$(BUILD)/stamps/$(1)_synth.sha
+	rm -rf $$($(2)_SYNTH_DIR)/stages
+	mkdir -p $$($(2)_SYNTH_DIR)
+	$$(SYNTH_ENV) SYNTH_RTL="$$($(2)_RTL)" SYNTH_OUT=$$($(2)_SYNTH_DIR) $$(call synthesize,$$($(2)_SYNTH_DIR))
+	grep -h 'FLOW-040' $$($(2)_SYNTH_DIR)/synth.log
 
-clip-synth: $(CLIP_SYNTH_NETLIST)
+$(1)-synth: $$($(2)_SYNTH_NETLIST)
 
-CLIP_EQ_DIR := $(CLIP_DIR)/eq
-CLIP_REFERENCE := $(CLIP_EQ_DIR)/reference.v
+$$($(2)_REFERENCE): $$(BUILD)/stamps/$(1)_synth.sha
+	mkdir -p $$($(2)_EQ_DIR)
+	$$(call reference,$$@,$$(CHECK_LIBS),$$($(2)_RTL)) > $$($(2)_EQ_DIR)/reference.log 2>&1 || { tail -20 $$($(2)_EQ_DIR)/reference.log; exit 1; }
 
-$(CLIP_REFERENCE): $(BUILD)/stamps/clip_synth.sha
-	mkdir -p $(CLIP_EQ_DIR)
-	$(call reference,$@,$(CHECK_LIBS),$(CLIP_RTL)) > $(CLIP_EQ_DIR)/reference.log 2>&1 || { tail -20 $(CLIP_EQ_DIR)/reference.log; exit 1; }
+$(1)-equivalence-synth: $$($(2)_SYNTH_NETLIST) $$($(2)_REFERENCE)
+	INSERTED_OUTPUTS="$$(INSERTED_OUTPUTS)" THREADS=$$(THREADS) WALL_S=$$(EQUIVALENCE_WALL_S) \
+	$$(EQUIVALENCE) $$($(2)_EQ_DIR)/synth $$($(2)_SYNTH_NETLIST) $$($(2)_REFERENCE) $$($(2)_SYNTH_DIR)/stages $$(EQ_LIBS)
+endef
 
-clip-equivalence-synth: $(CLIP_SYNTH_NETLIST) $(CLIP_REFERENCE)
-	INSERTED_OUTPUTS="$(INSERTED_OUTPUTS)" THREADS=$(THREADS) WALL_S=$(EQUIVALENCE_WALL_S) \
-	$(EQUIVALENCE) $(CLIP_EQ_DIR)/synth $(CLIP_SYNTH_NETLIST) $(CLIP_REFERENCE) $(CLIP_SYNTH_DIR)/stages $(EQ_LIBS)
+$(eval $(call patched_synthesis_rules,clip,CLIP))
 
 signoff-ci-clip: $(CLIP_DESIGN)
 	signoff run $(CLIP_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci-clip -j $(THREADS)
@@ -941,30 +948,7 @@ stall-sources: $(STALL_DESIGN)
 # Synthesis and its proof, with release 1.1's script, libraries and settings.
 # The metal-only ECO builds its new registers to match this netlist.
 .PHONY: stall-synth stall-equivalence-synth
-STALL_SYNTH_DIR := $(STALL_DIR)/synth
-STALL_SYNTH_NETLIST := $(STALL_SYNTH_DIR)/$(TOP).v
-
-$(BUILD)/stamps/stall_synth.sha: $(STALL_DESIGN) FORCE
-	$(call content_stamp,$(STALL_DESIGN) $(STALL_RTL) $(CONSTRAINTS) $(SYNTH_TOOL_INPUTS),$(SYNTH_CELL_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE) $(RTL_PARAMETERS) $(SYNTH_EFFORT))
-
-$(STALL_SYNTH_NETLIST): $(BUILD)/stamps/stall_synth.sha
-	rm -rf $(STALL_SYNTH_DIR)/stages
-	mkdir -p $(STALL_SYNTH_DIR)
-	$(SYNTH_ENV) SYNTH_RTL="$(STALL_RTL)" SYNTH_OUT=$(STALL_SYNTH_DIR) $(call synthesize,$(STALL_SYNTH_DIR))
-	grep -h 'FLOW-040' $(STALL_SYNTH_DIR)/synth.log
-
-stall-synth: $(STALL_SYNTH_NETLIST)
-
-STALL_EQ_DIR := $(STALL_DIR)/eq
-STALL_REFERENCE := $(STALL_EQ_DIR)/reference.v
-
-$(STALL_REFERENCE): $(BUILD)/stamps/stall_synth.sha
-	mkdir -p $(STALL_EQ_DIR)
-	$(call reference,$@,$(CHECK_LIBS),$(STALL_RTL)) > $(STALL_EQ_DIR)/reference.log 2>&1 || { tail -20 $(STALL_EQ_DIR)/reference.log; exit 1; }
-
-stall-equivalence-synth: $(STALL_SYNTH_NETLIST) $(STALL_REFERENCE)
-	INSERTED_OUTPUTS="$(INSERTED_OUTPUTS)" THREADS=$(THREADS) WALL_S=$(EQUIVALENCE_WALL_S) \
-	$(EQUIVALENCE) $(STALL_EQ_DIR)/synth $(STALL_SYNTH_NETLIST) $(STALL_REFERENCE) $(STALL_SYNTH_DIR)/stages $(EQ_LIBS)
+$(eval $(call patched_synthesis_rules,stall,STALL))
 
 # The metal-only ECO on release 3.0's final database, in the derivative's
 # mode (make GRADE=compact stall-finish), whose rules build that database
