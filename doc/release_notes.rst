@@ -189,6 +189,15 @@ layers, ports, pins, pin order and outline, and sets the ECO's goals before
 the run: no cell added, removed, moved or resized and at most 19 nets
 rerouted. M1 is not kept, because every changed pin gets a new M1 to M2 via.
 
+Release 3.1 was signed off by run 028 at 19660e9 (SIGNOFF PASS, 29 passed,
+with its record row) and again at 5e15de5, and rebuilt with the other four
+from a clean checkout by run 030 at 33e47d3 (SIGNOFF PASS, 30 passed with
+the record check). Its hand-off (``make handoff RELEASE=3.1``, run 029)
+passes every check; the integration notes, section Metal-only change, say
+what the neighbours see change: one STATUS bit and its clear, one more pin
+in tap_ready's cone, and two flops more in scan chain 2, with the pins, LEF,
+port budgets and clock targets as in release 3.0.
+
 Clean rebuilds
 --------------
 
@@ -219,6 +228,10 @@ run    commit            result                                      time
                          3.0, release 3.1 FAIL on release 1.1's
                          bench only, DEFs as runs 011, 014, 018,
                          024 and 026
+030    33e47d3           all five layouts, SIGNOFF PASS (29, 30,     11,624 s, beside CI
+                         30, 30 and 30 passed), DEFs as runs 011,    and the hand-offs
+                         014, 018, 024 and 026, every own check and
+                         damaged case, and every release's hand-off
 =====  ================  ==========================================  ==================
 
 In run 016 every own check passed on both layouts and both hand-offs were
