@@ -172,19 +172,21 @@ proc read_mapping { path } {
   return $entries
 }
 
-# Every signal and clock pin of the block as "instance/pin net", "-" where open
-proc connection_lines { block } {
-  set lines {}
+# Every signal and clock pin of the block, as a dict of "instance/pin" to its
+# net's name, "-" where open. The written connections (WRITE_CONNECTIONS) and
+# the comparison with them both take it from here.
+proc block_connections { block } {
+  set connections [dict create]
   foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
       if { [[$iterm getMTerm] getSigType] ni { SIGNAL CLOCK } } {
         continue
       }
       set net [$iterm getNet]
-      lappend lines "[$inst getName]/[[$iterm getMTerm] getName] [expr { $net eq "NULL" ? "-" : [$net getName] }]"
+      dict set connections "[$inst getName]/[[$iterm getMTerm] getName]" [expr { $net eq "NULL" ? "-" : [$net getName] }]
     }
   }
-  return $lines
+  return $connections
 }
 
 proc read_connections { path } {
@@ -393,32 +395,22 @@ proc check_spares { } {
     # leaves a net unseen.
     if { [info exists ::env(SPARE_BASE)] && $::env(SPARE_BASE) ne "" } {
       set base [read_connections $::env(SPARE_BASE)]
+      set current [block_connections $block]
       set connection_misses {}
       set compared 0
-      set seen [dict create]
-      foreach inst [$block getInsts] {
-        set inst_name [$inst getName]
-        foreach iterm [$inst getITerms] {
-          if { [[$iterm getMTerm] getSigType] ni { SIGNAL CLOCK } } {
-            continue
-          }
-          set pin "$inst_name/[[$iterm getMTerm] getName]"
-          set net [$iterm getNet]
-          set net_name [expr { $net eq "NULL" ? "-" : [$net getName] }]
-          dict set seen $pin 1
-          if { [dict exists $listed $pin] } {
-            continue
-          }
-          incr compared
-          if { ![dict exists $base $pin] } {
-            lappend connection_misses "$pin is new"
-          } elseif { [dict get $base $pin] ne $net_name } {
-            lappend connection_misses "$pin on $net_name, was on [dict get $base $pin]"
-          }
+      dict for { pin net_name } $current {
+        if { [dict exists $listed $pin] } {
+          continue
+        }
+        incr compared
+        if { ![dict exists $base $pin] } {
+          lappend connection_misses "$pin is new"
+        } elseif { [dict get $base $pin] ne $net_name } {
+          lappend connection_misses "$pin on $net_name, was on [dict get $base $pin]"
         }
       }
       dict for { pin net_name } $base {
-        if { ![dict exists $seen $pin] } {
+        if { ![dict exists $current $pin] } {
           lappend connection_misses "$pin (on $net_name) is gone"
         }
       }
@@ -823,7 +815,10 @@ proc check_spares { } {
 if { [info exists ::env(WRITE_CONNECTIONS)] && $::env(WRITE_CONNECTIONS) ne "" } {
   if { [catch {
     read_db [required_env ODB]
-    set lines [connection_lines [ord::get_db_block]]
+    set lines {}
+    dict for { pin net_name } [block_connections [ord::get_db_block]] {
+      lappend lines "$pin $net_name"
+    }
     write_text $::env(WRITE_CONNECTIONS) "# connections of [required_env ODB]\n[join $lines "\n"]\n"
     puts "spare cells: wrote [llength $lines] connections to $::env(WRITE_CONNECTIONS)"
   } message] } {
