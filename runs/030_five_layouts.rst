@@ -34,7 +34,8 @@ on release 3.1's patched RTL (``test-gating-stall``, in ``make signoff`` for
 the first time), the grade's two alignment cases at 800 ps, and six damaged
 pin orders.
 
-A first clean run at a19805f was stopped after 68 minutes, with releases
+A first clean run at a19805f (030a in the runs table) was stopped after 68
+minutes, with releases
 1.0 and 1.1 signed off (SIGNOFF PASS, 29 and 30 passed) and the clip probe
 passing, because the spare check, ``make signoff`` and the Makefile's
 patched-copy and synthesis rules changed after that commit; this run

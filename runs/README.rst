@@ -45,6 +45,8 @@ run    commit              stage reached        WNS (ps)  TNS (ps)  hold (ps)  o
 026    43f7aca             ECO, sign-off parts  +52.4     0         +6.5       n/a       0      8,184     56,243
 027    1e46958             5 sign-offs, 4 PASS  +52.4 f   0         +6.5 f     n/a       0      8,184 f   56,243 f
 028    19660e9, 5e15de5    ECO, full, PASS      +52.4     0         +6.5       n/a       0      8,184     56,243
+029    a19805f             hand-off 3.1, PASS   n/a       n/a       n/a        n/a       n/a    n/a       n/a
+030a   a19805f             stopped, 2 PASS      n/a       n/a       n/a        n/a       n/a    n/a       n/a
 030    33e47d3             5 sign-offs, PASS    +52.4 f   0         +6.5 f     n/a       0      8,184 f   56,243 f
 =====  ==================  ===================  ========  ========  =========  ========  =====  ========  ======
 
@@ -139,11 +141,12 @@ Run 029 wrote release 3.1's hand-off at a19805f from run 028's sign-off run
 (``029_stall_handoff.rst``), with every check of the views and their damaged
 cases passing, and tried OpenSTA's model writer again for the
 ``handoff_models`` row, whose output hold arcs stayed 18 to 27 ps
-optimistic. It built no layout, so it has no row in the table.
+optimistic. It built no layout, so its row gives no layout figures.
 
 Run 030 rebuilt and signed off all five layouts from a clean checkout of
 33e47d3 with ``make signoff`` (``030_five_layouts.rst``): SIGNOFF PASS for
 each, every own check passing, and every DEF that of runs 011, 014, 018,
 024 and 026. The hand-offs of all five releases were written from its
 build. A first clean run at a19805f was stopped after releases 1.0 and 1.1
-had passed, because the checks changed; it has no row.
+had passed, because the checks changed; its row is 030a, and its record is
+part of run 030's.
