@@ -35,11 +35,10 @@ the first time), the grade's two alignment cases at 800 ps, and six damaged
 pin orders.
 
 A first clean run at a19805f (030a in the runs table) was stopped after 68
-minutes, with releases
-1.0 and 1.1 signed off (SIGNOFF PASS, 29 and 30 passed) and the clip probe
-passing, because the spare check, ``make signoff`` and the Makefile's
-patched-copy and synthesis rules changed after that commit; this run
-replaced it.
+minutes, with releases 1.0 and 1.1 signed off (SIGNOFF PASS, 29 and 30
+passed) and the clip probe passing, because the spare check, ``make
+signoff`` and the Makefile's patched-copy and synthesis rules changed after
+that commit; this run replaced it.
 
 CI on a clean clone of 33e47d3 (``.ci/run`` with an empty HOME), beside this
 run, passed 28 of 28 steps in 1,170 s (19.5 minutes).
