@@ -633,6 +633,8 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST) $(CLIP_FINAL_DEF) $(CLIP_FIN
 	$(MAKE) --no-print-directory GRADE=1250 signoff || status=1; \
 	$(MAKE) --no-print-directory check-compact-pin-reference || status=1; \
 	$(MAKE) --no-print-directory GRADE=compact signoff || status=1; \
+	$(MAKE) --no-print-directory check-def-hashes || status=1; \
+	$(MAKE) --no-print-directory test-release-hashes || status=1; \
 	exit $$status
 else ifeq ($(GRADE),compact)
 # The compact derivative. Its sign-off compares the pins with release 1.1's
@@ -1053,6 +1055,75 @@ test-stall-probe: $(STALL_DESIGN)
 test-gating-stall: $(STALL_DESIGN)
 	$(call damaged_copies,$(STALL_DIR),$(abspath $(STALL_DIR)/gating),tests/cases/gating,)
 
+# Release hashes
+# The lock leaves out the Makefile, the tool include, design.json and the
+# patched-copy script, which every release's build reads, so each release's
+# synthesized netlist and final DEF must keep the sha256 recorded here. CI
+# compares the netlists and make signoff the DEFs. A new release adds its
+# line (release:netlist:def) and runs make release-hashes, which records the
+# files of releases that have no lines yet.
+RELEASE_HASHES := signoff/release_hashes.txt
+RELEASE_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)
+RELEASE_FILES :=
+RELEASE_FILES += 1.0:$(BUILD)/synth/$(TOP).v:$(RELEASE_RESULTS)/base/6_final.def
+RELEASE_FILES += 1.1:$(BUILD)/clip/synth/$(TOP).v:$(RELEASE_RESULTS)/clip/6_final.def
+RELEASE_FILES += 2.0:$(BUILD)/g1250/synth/$(TOP).v:$(RELEASE_RESULTS)/g1250/6_final.def
+RELEASE_FILES += 3.0:$(BUILD)/clip/synth/$(TOP).v:$(RELEASE_RESULTS)/compact/6_final.def
+RELEASE_FILES += 3.1:$(BUILD)/stall/synth/$(TOP).v:$(RELEASE_RESULTS)/stall/6_final.def
+
+# The files are read below HASH_ROOT, which the damaged cases point elsewhere.
+HASH_ROOT ?= .
+HASH_DIR := $(BUILD)/hashes
+RELEASE_HASH_SCRIPT = $(PYTHON) scripts/release_hashes.py --record $(RELEASE_HASHES)
+
+.PHONY: release-hashes check-netlist-hashes check-def-hashes test-netlist-hashes test-def-hashes test-release-hashes
+release-hashes:
+	$(RELEASE_HASH_SCRIPT) write --root $(HASH_ROOT) $(RELEASE_FILES)
+
+check-netlist-hashes check-def-hashes: check-%-hashes:
+	@$(RELEASE_HASH_SCRIPT) check --kind $* --root $(HASH_ROOT) $(RELEASE_FILES)
+
+# Each case links every release's file of its kind into a tree of its own,
+# then changes one byte of one release's file or leaves it out. The comparison
+# must fail on that release's line, with every other release matching.
+HASH_CASES := netlist:2.0:changed netlist:3.1:missing def:3.0:changed def:1.0:missing
+test-netlist-hashes test-def-hashes: test-%-hashes:
+	@for case in $(filter $*:%,$(HASH_CASES)); do \
+	    release=$$(echo $$case | cut -d: -f2); damage=$${case##*:}; name=$*_$${release}_$$damage; \
+	    tree=$(HASH_DIR)/cases/$$name; rm -rf $$tree; damaged=; \
+	    for entry in $(RELEASE_FILES); do \
+	        IFS=: read -r entry_release netlist def <<< "$$entry"; \
+	        file=$$netlist; [ $* = netlist ] || file=$$def; \
+	        [ -f $(HASH_ROOT)/$$file ] || { echo "$$name: no $(HASH_ROOT)/$$file to copy"; exit 1; }; \
+	        mkdir -p $$tree/$$(dirname $$file); ln -sfn $(abspath $(HASH_ROOT))/$$file $$tree/$$file; \
+	        [ $$entry_release != $$release ] || damaged=$$file; \
+	    done; \
+	    [ -n "$$damaged" ] || { echo "$$name: RELEASE_FILES has no release $$release"; exit 1; }; \
+	    rm $$tree/$$damaged; \
+	    if [ $$damage = changed ]; then \
+	        cp $(HASH_ROOT)/$$damaged $$tree/$$damaged; \
+	        offset=$$(( $$(stat -c %s $$tree/$$damaged) / 2 )); \
+	        byte=$$(od -An -tu1 -j $$offset -N1 $$tree/$$damaged | tr -d ' '); \
+	        printf "$$(printf '\\%03o' $$(( byte ^ 1 )))" | dd of=$$tree/$$damaged bs=1 seek=$$offset conv=notrunc status=none; \
+	        ! cmp -s $(HASH_ROOT)/$$damaged $$tree/$$damaged || { echo "$$name: the copy is unchanged"; exit 1; }; \
+	        expected="release $$release $* $$damaged: differs"; \
+	    else \
+	        expected="release $$release $* $$damaged: missing"; \
+	    fi; \
+	    log=$(HASH_DIR)/cases/$$name.log; \
+	    if $(RELEASE_HASH_SCRIPT) check --kind $* --root $$tree $(RELEASE_FILES) > $$log 2>&1; then \
+	        echo "$$name: the comparison passed a bad input"; exit 1; \
+	    fi; \
+	    grep -q "^$$expected" $$log || { echo "$$name: no line '$$expected' in $$log"; cat $$log; exit 1; }; \
+	    if grep -v "^release $$release " $$log | grep -qv ': matches '; then \
+	        echo "$$name: another release failed too"; cat $$log; exit 1; \
+	    fi; \
+	    echo "$$name: failed as expected: $$(grep "^$$expected" $$log)"; \
+	    rm -rf $$tree; \
+	done
+
+test-release-hashes: test-netlist-hashes test-def-hashes
+
 # The machine's tools, which no package provides
 check-tools:
 	@for command in $(TOOL_COMMANDS) openroad yosys signoff; do \
@@ -1097,7 +1168,7 @@ STALL_CI_STEPS := signoff-ci-stall check-cases-stall stall-synth stall-equivalen
 CI_STEPS := check-tools test-gating synth place check-placement test-check-placement equivalence \
 	check-floorplan test-check-floorplan scan-shift test-scan-shift test-xcheck \
 	check-cases test-gating-clip clip-synth clip-equivalence-synth \
-	$(G1250_CI_STEPS) $(COMPACT_CI_STEPS) $(STALL_CI_STEPS)
+	$(G1250_CI_STEPS) $(COMPACT_CI_STEPS) $(STALL_CI_STEPS) check-netlist-hashes test-netlist-hashes
 ci:
 	failed=; passed=0; count=0; \
 	for step in $(CI_STEPS); do \
