@@ -622,8 +622,9 @@ CLIP_OWN_CHECK_VARIABLES = CHECK_DIR=$(BUILD)/checks-clip CHECK_ODB=$(CLIP_FINAL
 
 ifeq ($(GRADE),1125)
 # Both releases: release 1.0 from its frozen sources, then the ECO of release
-# 1.1, and then the 1.25 GHz grade
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST) $(CLIP_FINAL_DEF) $(CLIP_FINAL_GDS) $(CLIP_SYNTH_NETLIST) $(PICTURE_DIR)/marked.txt
+# 1.1, and then the 1.25 GHz grade. Release 1.1's layout and synthesis are
+# further prerequisites, named after the rules that set their variables.
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST) $(PICTURE_DIR)/marked.txt
 	status=0; \
 	$(call signoff_release,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),,SCAN_NETLIST=$(FINAL_NETLIST)) \
 	$(MAKE) --no-print-directory check-clip-except || status=1; \
@@ -1123,6 +1124,13 @@ test-netlist-hashes test-def-hashes: test-%-hashes:
 	done
 
 test-release-hashes: test-netlist-hashes test-def-hashes
+
+# Release 1.1's prerequisites of make signoff
+# A prerequisite is expanded where its rule is read, and these variables are
+# set after the sign-off rule, where they would name nothing.
+ifeq ($(GRADE),1125)
+signoff: $(CLIP_FINAL_DEF) $(CLIP_FINAL_GDS) $(CLIP_SYNTH_NETLIST)
+endif
 
 # The machine's tools, which no package provides
 check-tools:
