@@ -399,8 +399,9 @@ Release 3.1:
   fails on any pin that moved, appeared or went (the item ``connections``;
   damaged layouts ``other_pin_on_eco_net``, a flop's scan input moved onto
   the sticky bit's net, and ``base_missing``). Mended after run 029.
-* Its mutants and coverage are those of its patched bench; see the status
-  in the README.
+* Its sign-off's mutant draw has none in the stall logic. The stall probe's
+  seven damaged RTL copies cover that logic instead (``make
+  test-stall-probe``), and each fails with its own message.
 
 Release 3.0:
 
@@ -417,9 +418,10 @@ Release 3.0:
   above the 120 ps floor (release 1.1: 14.8 ps). The ECO stage's pad, which
   aims the gates at 151 ps late, would have put the latest gate at 178.0 ps
   and was taken out again.
-* Its shift hold at FF keeps 6.5 ps, the least of the four layouts. Its
-  placement census had 10 solve lane endpoints below 0 from one badly placed
-  flop, which repair after the clock tree took back (run 024).
+* Its shift hold at FF keeps 6.5 ps, the least of the five layouts (release
+  3.1 keeps the same). Its placement census had 10 solve lane endpoints
+  below 0 from one badly placed flop, which repair after the clock tree took
+  back (run 024).
 * Its mutants are release 1.1's, with the same four gate-only survivors,
   which ``make test-gating-clip`` covers on the same RTL.
 
