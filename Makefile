@@ -52,8 +52,19 @@ ORFS_VARIANT := FLOW_VARIANT=$(FLOW_VARIANT)
 # synthesis, and scan, repair, the clock tree and the spares take it to about
 # 69.5% at the end.
 CHECK_UTILIZATION_CEILING := 71
+else ifeq ($(GRADE),lowpower)
+# The low-power release: release 3.1's function on its own patched copy and
+# synthesis, in the compact derivative's outline, floorplan and pins
+GRADE_BUILD := $(BUILD)/lowpower
+GRADE_NAME := $(TOP)_lowpower
+GRADE_DESIGN := $(GRADE_BUILD)/design.json
+GRADE_SOURCES := $(GRADE_DESIGN)
+FLOW_VARIANT := lowpower
+FLOW_CONFIG := flow/config_lowpower.mk
+ORFS_VARIANT := FLOW_VARIANT=$(FLOW_VARIANT)
+CHECK_UTILIZATION_CEILING := 72
 else
-$(error GRADE must be 1125, 1250 or compact, not $(GRADE))
+$(error GRADE must be 1125, 1250, compact or lowpower, not $(GRADE))
 endif
 STAMPS := $(GRADE_BUILD)/stamps
 
@@ -68,6 +79,10 @@ else ifeq ($(GRADE),1250)
 RTL := $(addprefix $(GRADE_BUILD)/,$(RELEASED_RTL))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_SDC := constraints/$(TOP)_1250.flow.sdc
+else ifeq ($(GRADE),lowpower)
+RTL := $(addprefix $(GRADE_BUILD)/,$(RELEASED_RTL))
+CONSTRAINTS := $(filter-out constraints/$(TOP)_1250.%,$(sort $(wildcard constraints/*.sdc)))
+FLOW_SDC := constraints/$(TOP).flow.sdc
 else
 # The 1.125 GHz constraints, on release 1.1's patched copy of the RTL
 RTL := $(addprefix $(BUILD)/clip/,$(RELEASED_RTL))
@@ -92,6 +107,8 @@ slow_libs = $(KIT_LIB)/asap7sc7p5t_AO_$(1)VT_SS_nldm_211120.lib.gz $(KIT_LIB)/as
 # compact derivative takes release 1.1's synthesis as it is.
 ifeq ($(GRADE),compact)
 SYNTH_DIR := $(BUILD)/clip/synth
+else ifeq ($(GRADE),lowpower)
+SYNTH_DIR := $(GRADE_BUILD)/synth
 else
 SYNTH_DIR := $(GRADE_BUILD)/synth
 endif
@@ -111,10 +128,14 @@ COMPACT_RESULTS := $(abspath $(FLOW_WORK))/results/asap7/$(TOP)/compact
 # Files of the compact derivative alone leave the other layouts' inputs as
 # they were.
 COMPACT_FLOW_FILES := flow/%_compact.mk flow/%_compact.tcl flow/%_compact.def flow/spare_cells.tcl flow/tap_ready_cone.tcl
+# and so do those of the low-power release alone.
+LOWPOWER_FLOW_FILES := flow/%_lowpower.mk flow/%_lowpower.tcl
 ifeq ($(GRADE),1125)
-FLOW_INPUTS := $(sort $(filter-out flow/eco.tcl flow/eco_clip.tcl flow/%_1250.mk $(COMPACT_FLOW_FILES),$(shell find flow -type f))) $(CONSTRAINTS) tools/tools.mk
+FLOW_INPUTS := $(sort $(filter-out flow/eco.tcl flow/eco_clip.tcl flow/%_1250.mk $(COMPACT_FLOW_FILES) $(LOWPOWER_FLOW_FILES),$(shell find flow -type f))) $(CONSTRAINTS) tools/tools.mk
 else ifeq ($(GRADE),1250)
-FLOW_INPUTS := $(sort $(filter-out flow/eco.tcl flow/eco_clip.tcl $(COMPACT_FLOW_FILES),$(shell find flow -type f))) $(CONSTRAINTS) tools/tools.mk
+FLOW_INPUTS := $(sort $(filter-out flow/eco.tcl flow/eco_clip.tcl $(COMPACT_FLOW_FILES) $(LOWPOWER_FLOW_FILES),$(shell find flow -type f))) $(CONSTRAINTS) tools/tools.mk
+else ifeq ($(GRADE),compact)
+FLOW_INPUTS := $(sort $(filter-out flow/eco.tcl flow/eco_clip.tcl flow/%_1250.mk $(LOWPOWER_FLOW_FILES),$(shell find flow -type f))) $(CONSTRAINTS) tools/tools.mk
 else
 FLOW_INPUTS := $(sort $(filter-out flow/eco.tcl flow/eco_clip.tcl flow/%_1250.mk,$(shell find flow -type f))) $(CONSTRAINTS) tools/tools.mk
 endif
@@ -135,6 +156,8 @@ ORFS_KEEP_SYNTH = -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sd
 EQ_DIR := $(GRADE_BUILD)/eq
 ifeq ($(GRADE),compact)
 REFERENCE := $(BUILD)/clip/eq/reference.v
+else ifeq ($(GRADE),lowpower)
+REFERENCE := $(GRADE_BUILD)/eq/reference.v
 else
 REFERENCE := $(EQ_DIR)/reference.v
 endif
@@ -161,7 +184,7 @@ SYNTH_ENV = SYNTH_TOP=$(TOP) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFOR
 	SYNTH_MACRO_LEFS="$(MACRO_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_SDC=$(FLOW_SDC) SYNTH_SDC_DIR=/opt/signoff
 
-ifneq ($(GRADE),compact)
+ifeq ($(filter compact lowpower,$(GRADE)),)
 $(STAMPS)/synth.sha: $(GRADE_SOURCES) FORCE
 	$(call content_stamp,$(GRADE_DESIGN) $(RTL) $(CONSTRAINTS) $(SYNTH_TOOL_INPUTS),$(SYNTH_CELL_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE) $(RTL_PARAMETERS) $(SYNTH_EFFORT))
 
@@ -243,6 +266,9 @@ FLOORPLAN_CHECK_ENV = OPENROAD_EXE=$(OPENROAD) FLOW_HOME=$(FLOW_HOME) DEF=$(PLAC
 ifeq ($(GRADE),compact)
 FLOORPLAN_CHECK_CONFIG := "flow/config.mk flow/config_compact.mk"
 FLOORPLAN_CHECK_GEOMETRY := IQC_GEOMETRY=flow/geometry_compact.tcl UTILIZATION_CEILING=$(CHECK_UTILIZATION_CEILING)
+else ifeq ($(GRADE),lowpower)
+FLOORPLAN_CHECK_CONFIG := "flow/config.mk flow/config_compact.mk flow/config_lowpower.mk"
+FLOORPLAN_CHECK_GEOMETRY := IQC_GEOMETRY=flow/geometry_compact.tcl UTILIZATION_CEILING=$(CHECK_UTILIZATION_CEILING)
 else
 FLOORPLAN_CHECK_CONFIG := flow/config.mk
 FLOORPLAN_CHECK_GEOMETRY :=
@@ -259,7 +285,7 @@ test-check-floorplan: $(PLACED_DEF)
 
 # Equivalence of the last netlist of the flow with the RTL
 
-ifneq ($(GRADE),compact)
+ifeq ($(filter compact lowpower,$(GRADE)),)
 $(REFERENCE): $(STAMPS)/synth.sha
 	mkdir -p $(EQ_DIR)
 	$(call reference,$@,$(CHECK_LIBS)) > $(EQ_DIR)/reference.log 2>&1 || { tail -20 $(EQ_DIR)/reference.log; exit 1; }
@@ -555,7 +581,7 @@ check-floorplan-final: $(CHECK_DEF)
 	tail -1 $(CHECK_DIR)/check_floorplan.log
 
 OWN_CHECKS := check-clock-targets check-gating check-vt check-floorplan-final
-ifeq ($(GRADE),compact)
+ifneq ($(filter compact lowpower,$(GRADE)),)
 OWN_CHECKS += check-spare-cells
 endif
 own-checks:
@@ -1055,6 +1081,33 @@ test-stall-probe: $(STALL_DESIGN)
 .PHONY: test-gating-stall
 test-gating-stall: $(STALL_DESIGN)
 	$(call damaged_copies,$(STALL_DIR),$(abspath $(STALL_DIR)/gating),tests/cases/gating,)
+
+# Release 4.0: the low-power release
+# Its patches in lowpower/ go on top of release 3.1's, on a copy of the
+# sources under build/lowpower, which its synthesis, bench, layout and
+# sign-off read.
+LOWPOWER_DIR := $(BUILD)/lowpower
+LOWPOWER_DESIGN := $(LOWPOWER_DIR)/design.json
+LOWPOWER_PATCHES := $(sort $(wildcard lowpower/*.patch))
+LOWPOWER_RTL = $(addprefix $(LOWPOWER_DIR)/,$(RELEASED_RTL))
+LOWPOWER_SIGNOFF_CONFIG := signoff/$(TOP)_lowpower.toml
+
+$(BUILD)/stamps/lowpower_sources.sha: FORCE
+	$(call content_stamp,$(CLIP_PATCHES) $(STALL_PATCHES) $(LOWPOWER_PATCHES) $(CLIP_FROZEN_SOURCES) design.json scripts/patched_design.py,$(CLIP_PATCHES) $(STALL_PATCHES) $(LOWPOWER_PATCHES))
+
+$(LOWPOWER_DESIGN): $(BUILD)/stamps/lowpower_sources.sha
+	$(call patched_copy,$(LOWPOWER_DIR),$(CLIP_PATCHES) $(STALL_PATCHES) $(LOWPOWER_PATCHES))
+	$(PYTHON) scripts/patched_design.py design.json --prefix $(LOWPOWER_DIR) --out $@ --flow-config flow/config_lowpower.mk
+
+.PHONY: lowpower-sources lowpower-synth lowpower-equivalence-synth signoff-ci-lowpower
+lowpower-sources: $(LOWPOWER_DESIGN)
+
+# Synthesis and its proof, with release 1.0's script, libraries and settings
+$(eval $(call patched_synthesis_rules,lowpower,LOWPOWER))
+
+# The copy's bench, its coverage and its mutants through the sign-off command
+signoff-ci-lowpower: $(LOWPOWER_DESIGN)
+	signoff run $(LOWPOWER_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci-lowpower -j $(THREADS)
 
 # Release hashes
 # The lock leaves out the Makefile, the tool include, design.json and the

@@ -1,0 +1,11 @@
+# Layout settings of the low-power release: the compact derivative's, with
+# leaf clock gates below the despread gate
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config_compact.mk
+
+# Clock tree
+# The port gates stand beside their SRAMs and the held result's gate among
+# its flops. The tree builder builds the despread tree without them, and the
+# hook after it feeds them from the despread gate's output.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk_lowpower.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts_lowpower.tcl
