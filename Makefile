@@ -1709,3 +1709,25 @@ power-report:
 	$(PYTHON) scripts/power_report.py --signoff $(HANDOFF_SIGNOFF) --clock-network $(POWER_DIR)/clock_network.txt \
 	    --def $(HANDOFF_DEF) --limits $(HANDOFF_LIMITS) --title "release $(RELEASE) ($(HANDOFF_VARIANT))" \
 	    --out $(POWER_DIR)/power_report.txt
+
+# Leaf clock gates
+# Release 4.0's damaged layouts, on the layout that CHECK_ODB and CHECK_SPEF
+# name. Each case must make the check fail with the message that it names. On
+# a layout without leaf gates (release 3.1's, say) a case puts one in first.
+.PHONY: test-own-checks-lowpower
+test-own-checks-lowpower: $(CHECK_ODB) $(CHECK_SPEF)
+	@mkdir -p $(CHECK_DIR)/cases_lowpower
+	@for case in tests/cases/layout_checks_lowpower/*.tcl; do \
+	    name=$$(basename $$case .tcl); \
+	    script=$$(sed -n 's/^# check: //p' $$case); \
+	    expected=$$(sed -n 's/^# expect: //p' $$case); \
+	    corner=$$(sed -n 's/^# corner: //p' $$case); \
+	    [ -n "$$script" ] && [ -n "$$expected" ] || { echo "$$name: no '# check:' or '# expect:' line"; exit 1; }; \
+	    log=$(CHECK_DIR)/cases_lowpower/$$name.log; \
+	    if $(CLOCK_CHECK_ENV) CORNER=$${corner:-ss} REPORT=$(CHECK_DIR)/cases_lowpower/$$name.txt CHECK_DAMAGE=$$case \
+	        $(PNR_EXE) -exit -no_splash scripts/$$script > $$log 2>&1; then \
+	        echo "$$name: the check passed a bad input"; exit 1; \
+	    fi; \
+	    grep -q "^FAIL $$expected" $$log || { echo "$$name: no 'FAIL $$expected' in $$log"; exit 1; }; \
+	    echo "$$name: failed as expected"; \
+	done

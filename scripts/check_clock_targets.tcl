@@ -115,14 +115,41 @@ proc check_clock { } {
     source $::env(CHECK_DAMAGE)
   }
 
-  lassign [clock_sinks core_clk] sinks gates
+  lassign [clock_sinks core_clk] sinks gates leaves
   if { [dict size $gates] != 6 } {
     error "found [dict size $gates] regional gates, not 6"
+  }
+
+  # Every SRAM clock pin must be among the sinks, or it would escape every
+  # target below.
+  set reached [dict create]
+  set leaves_used [dict create]
+  foreach entry [concat {*}[dict values $sinks]] {
+    lassign $entry pin kind leaf
+    dict set reached $pin 1
+    dict set leaves_used $leaf 1
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set pin [sta::find_pin $pin_name]
+      if { $pin ne "NULL" && $pin ne "" && [get_property $pin is_clock] && ![dict exists $reached $pin_name] } {
+        error "SRAM clock pin $pin_name is not reached from core_clk"
+      }
+    }
   }
   if { $::report_only } {
     foreach region [dict keys $gates] {
       if { ![dict exists $sinks $region] } {
         error "region $region has no core_clk sinks behind u_gate_$region"
+      }
+    }
+    foreach leaf [dict keys $leaves] {
+      if { ![dict exists $leaves_used $leaf] } {
+        error "leaf gate $leaf has no core_clk sinks"
       }
     }
   }
@@ -156,16 +183,26 @@ proc check_clock { } {
   set passthru_late {}
   set passthru_early {}
   set gate_misses {}
+  set leaf_late [dict create]
+  set leaf_early [dict create]
+  set leaf_latest [dict create]
   dict for { region entries } $sinks {
     set late {}
     set early {}
     foreach entry $entries {
-      lassign $entry pin kind
+      lassign $entry pin kind leaf
       set late_arrival [arrival $pin max]
       set early_arrival [arrival $pin min]
       lappend late $late_arrival
       lappend early $early_arrival
       lappend all_late $late_arrival
+      if { $leaf ne "" } {
+        dict lappend leaf_late $leaf $late_arrival
+        dict lappend leaf_early $leaf $early_arrival
+        if { ![dict exists $leaf_latest $leaf] || $late_arrival > [lindex [dict get $leaf_latest $leaf] 1] } {
+          dict set leaf_latest $leaf [list $pin $late_arrival]
+        }
+      }
       if { $kind eq "flop" } {
         lappend flop_late $late_arrival
         lappend flop_early $early_arrival
@@ -231,6 +268,54 @@ proc check_clock { } {
       [tcl::mathfunc::min {*}$listed_early] [tcl::mathfunc::max {*}$listed_late]]
   }
 
+  # Leaf gates, by region, only where the layout has them
+  set leaf_misses {}
+  set leaf_sinks 0
+  set leaf_late_max 0.0
+  if { [dict size $leaves] > 0 } {
+    puts $report ""
+    puts $report "leaf gates at $tag, ps"
+    puts $report ""
+    puts $report "A leaf gate is clocked from behind its region's gate. The clock and output columns give the"
+    puts $report "early and late arrival at its clock pin and at its output, and the sink columns the earliest"
+    puts $report "early and the latest late arrival at the flops and SRAM pins behind it."
+    puts $report ""
+    puts $report [format "%-10s %-44s %5s %9s %8s %9s %8s %10s %9s" region "leaf gate" sinks \
+      clk_early clk_late out_early out_late sink_early sink_late]
+    set regions [dict keys $sinks]
+    dict for { name leaf } $leaves {
+      if { [lindex $leaf 0] ni $regions } {
+        lappend regions [lindex $leaf 0]
+      }
+    }
+    foreach region $regions {
+      foreach name [lsort [dict keys $leaves]] {
+        lassign [dict get $leaves $name] leaf_region clock_pin output_pin
+        if { $leaf_region ne $region } {
+          continue
+        }
+        set row [list [format %.1f [arrival $clock_pin min]] [format %.1f [arrival $clock_pin max]] \
+          [format %.1f [arrival $output_pin min]] [format %.1f [arrival $output_pin max]]]
+        if { [dict exists $leaf_late $name] } {
+          set count [llength [dict get $leaf_late $name]]
+          incr leaf_sinks $count
+          lappend row [format %.1f [tcl::mathfunc::min {*}[dict get $leaf_early $name]]] \
+            [format %.1f [tcl::mathfunc::max {*}[dict get $leaf_late $name]]]
+          lassign [dict get $leaf_latest $name] pin latest
+          set leaf_late_max [expr { max($leaf_late_max, $latest) }]
+          if { $latest > $insertion_max } {
+            lappend leaf_misses [format "%s at %.1f ps behind %s" $pin $latest $name]
+          }
+        } else {
+          set count 0
+          lappend row - -
+          lappend leaf_misses "$name clocks nothing"
+        }
+        puts $report [format "%-10s %-44s %5d %9s %8s %9s %8s %10s %9s" $region $name $count {*}$row]
+      }
+    }
+  }
+
   # Port registers against the mean late arrival
   puts $report ""
   puts $report [format "%-18s %6s %8s %8s %8s %10s" "port group" flops late_min late_max mean worst_offset]
@@ -273,6 +358,16 @@ proc check_clock { } {
     judge "skew" [expr { $skew <= $skew_max }] [format "(%.1f ps over all core_clk flops, at most %.0f)" $skew $skew_max]
     judge "gate arrival" [expr { [llength $gate_misses] == 0 }] \
       "(6 gates within $gate_min to $gate_max ps[expr { [llength $gate_misses] ? ", missed: [join $gate_misses {, }]" : "" }])"
+    if { [dict size $leaves] > 0 } {
+      set shown [lrange $leaf_misses 0 4]
+      if { [llength $leaf_misses] > 5 } {
+        lappend shown "[expr { [llength $leaf_misses] - 5 }] more"
+      }
+      set latest [expr { $leaf_sinks ? [format ", the latest at %.1f ps" $leaf_late_max] : "" }]
+      judge "leaf gate insertion" [expr { [llength $leaf_misses] == 0 }] \
+        [format "(%d sinks behind %d leaf gates%s, at most %.0f%s)" $leaf_sinks [dict size $leaves] $latest \
+        $insertion_max [expr { [llength $leaf_misses] ? ", missed: [join $shown {, }]" : "" }]]
+    }
   }
   judge "port registers" [expr { [llength $port_misses] == 0 }] \
     "(within $port_offset_max ps of the mean at $corner[expr { [llength $port_misses] ? ", missed: [join $port_misses {, }]" : "" }])"

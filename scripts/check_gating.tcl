@@ -15,16 +15,19 @@ proc check_gating { } {
     source $::env(CHECK_DAMAGE)
   }
 
-  # Walk from the port, noting the gate that each flop sits behind
+  # Walk from the port, noting the regional gate that each flop sits behind.
+  # A gate behind a regional gate is a leaf gate, and its flops count with
+  # their regional gate.
   set port [$block findBTerm core_clk]
   if { $port eq "NULL" || [$port getNet] eq "NULL" } {
     error "no net on core_clk"
   }
   set behind [dict create]
   set visited [dict create]
-  set pending [list [list [$port getNet] ungated]]
+  set leaves [dict create]
+  set pending [list [list [$port getNet] ungated {}]]
   while { [llength $pending] > 0 } {
-    lassign [lindex $pending 0] net region
+    lassign [lindex $pending 0] net region leaf
     set pending [lrange $pending 1 end]
     if { [dict exists $visited [$net getName]] } {
       continue
@@ -43,18 +46,27 @@ proc check_gating { } {
       if { [regexp {^(SDF|DFF)} [$master getName]] } {
         if { $pin eq "CLK" } {
           dict set behind [$inst getName] $region
+          if { $leaf ne "" } {
+            dict incr leaves $leaf
+          }
         }
         continue
       }
       if { [string match "ICG*" [$master getName]] } {
-        if { $pin eq "CLK" } {
-          lappend pending [list [[$inst findITerm GCLK] getNet] [$inst getName]]
+        set output [[$inst findITerm GCLK] getNet]
+        if { $pin ne "CLK" || $output eq "NULL" } {
+          continue
+        }
+        if { $region eq "ungated" } {
+          lappend pending [list $output [$inst getName] {}]
+        } else {
+          lappend pending [list $output $region [$inst getName]]
         }
         continue
       }
       foreach output [$inst getITerms] {
         if { [$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL" } {
-          lappend pending [list [$output getNet] $region]
+          lappend pending [list [$output getNet] $region $leaf]
         }
       }
     }
@@ -82,6 +94,9 @@ proc check_gating { } {
     puts [format "%-24s %6d" $region $count]
   }
   puts [format "%-24s %6d (left out)" pass-through $passthru]
+  foreach leaf [lsort [dict keys $leaves]] {
+    puts [format "leaf gate %s: %d flops, counted with their regional gate" $leaf [dict get $leaves $leaf]]
+  }
   set share [expr { double($total - $ungated) / $total }]
   set ok [expr { $share >= $gated_share_min }]
   puts [format "%s gated share (%d of %d core_clk flops behind a gate, %.1f%%, at least %.0f%%)" \

@@ -69,16 +69,23 @@ proc sdc_state { path } {
 }
 
 # Registers and SRAMs clocked from a clock port, by region: a dict from
-# region to clock pins, with the regional gates' clock pins beside it. Sinks
-# that no regional gate passes are in the region ungated.
+# region to sinks, each a clock pin, its kind (flop or macro) and the leaf gate
+# ahead of it, if any. Beside it come the regional gates' clock pins and the
+# leaf gates, each with its region, clock pin and output pin. Sinks that no
+# regional gate passes are in the region ungated.
+#
+# Every clock gate on the tree is followed, whatever its name. A gate on the
+# ungated branch is a regional gate, and one behind a regional gate is a leaf
+# gate of that region (the SRAM port gates and the held register's gate).
 proc clock_sinks { port } {
   set block [ord::get_db_block]
   set sinks [dict create]
   set gates [dict create]
-  set pending [list [list [[$block findBTerm $port] getNet] ungated]]
+  set leaves [dict create]
+  set pending [list [list [[$block findBTerm $port] getNet] ungated {}]]
   set visited [dict create]
   while { [llength $pending] > 0 } {
-    lassign [lindex $pending 0] net region
+    lassign [lindex $pending 0] net region leaf
     set pending [lrange $pending 1 end]
     if { [dict exists $visited [$net getName]] } {
       continue
@@ -92,28 +99,39 @@ proc clock_sinks { port } {
       set master [$inst getMaster]
       set pin [[$iterm getMTerm] getName]
       if { [$master isBlock] } {
-        dict lappend sinks $region [list "[$inst getName]/$pin" macro]
+        dict lappend sinks $region [list "[$inst getName]/$pin" macro $leaf]
         continue
       }
       if { [regexp {^(SDF|DFF)} [$master getName]] } {
         if { $pin eq "CLK" } {
-          dict lappend sinks $region [list "[$inst getName]/$pin" flop]
+          dict lappend sinks $region [list "[$inst getName]/$pin" flop $leaf]
         }
         continue
       }
       if { [string match "ICG*" [$master getName]] } {
-        if { $pin eq "CLK" && [regexp {^u_gate_([a-z]+)} [$inst getName] - gate_region] } {
-          dict set gates $gate_region "[$inst getName]/CLK"
-          lappend pending [list [[$inst findITerm GCLK] getNet] $gate_region]
+        set output [[$inst findITerm GCLK] getNet]
+        if { $pin ne "CLK" || $output eq "NULL" } {
+          continue
+        }
+        set name [$inst getName]
+        if { $region eq "ungated" } {
+          if { ![regexp {u_gate_([a-z]+)} $name - gate_region] } {
+            set gate_region $name
+          }
+          dict set gates $gate_region "$name/CLK"
+          lappend pending [list $output $gate_region {}]
+        } else {
+          dict set leaves $name [list $region "$name/CLK" "$name/GCLK"]
+          lappend pending [list $output $region $name]
         }
         continue
       }
       foreach output [$inst getITerms] {
         if { [$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL" } {
-          lappend pending [list [$output getNet] $region]
+          lappend pending [list [$output getNet] $region $leaf]
         }
       }
     }
   }
-  return [list $sinks $gates]
+  return [list $sinks $gates $leaves]
 }
