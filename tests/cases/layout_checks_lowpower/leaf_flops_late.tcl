@@ -1,11 +1,10 @@
 # check: check_clock_targets.tcl
 # expect: skew
-# The flops behind a leaf gate are taken early: the gate's clock pin moves up
-# to its regional gate's output, ahead of the region's leaf tree. Only skew
-# bounds an early arrival, so it must see the leaf gate's flops. Before release
-# 4.0 there is no leaf gate with flops, so one is put in front of the flops of
-# one of the despread region's leaf nets first, clocked from the net ahead of
-# their leaf buffer.
+# Two hold buffers ahead of the clock pin of the leaf gate with the most flops
+# behind it make those flops late, and skew over all core_clk flops must see
+# them. Before release 4.0 there is no leaf gate with flops, so one is put in
+# front of the flops of one of the despread region's leaf nets first, clocked
+# from the net ahead of their leaf buffer.
 
 # Clock gate ahead of a net, through buffers and inverters
 proc damage_gate_ahead { net } {
@@ -71,7 +70,7 @@ proc damage_net_ahead { net } {
   return $net
 }
 
-proc damage_leaf_flops_early { } {
+proc damage_leaf_flops_late { } {
   set block [ord::get_db_block]
   set db [ord::get_db]
 
@@ -94,10 +93,9 @@ proc damage_leaf_flops_early { } {
     }
   }
 
-  # The despread region's gate is the last one ahead of an SRAM's clock pin
-  if { $leaf ne "NULL" } {
-    set regional [damage_gate_ahead [[$leaf findITerm CLK] getNet]]
-  } else {
+  # Else a leaf gate of our own on the first net with 16 flops or more behind
+  # the despread region's gate, the last gate ahead of an SRAM's clock pin
+  if { $leaf eq "NULL" } {
     set regional NULL
     foreach inst [$block getInsts] {
       if { [[$inst getMaster] getName] eq "fakeregfile_128x64" } {
@@ -105,17 +103,13 @@ proc damage_leaf_flops_early { } {
         break
       }
     }
-  }
-  if { $regional eq "NULL" } {
-    error "damage: no clock gate found ahead of an SRAM"
-  }
-  while { [set ahead [damage_gate_ahead [[$regional findITerm CLK] getNet]]] ne "NULL" } {
-    set regional $ahead
-  }
-  set regional_output [[$regional findITerm GCLK] getNet]
-
-  # A leaf gate of our own on the first net of the region with 16 flops or more
-  if { $leaf eq "NULL" } {
+    if { $regional eq "NULL" } {
+      error "damage: no clock gate found ahead of an SRAM"
+    }
+    while { [set ahead [damage_gate_ahead [[$regional findITerm CLK] getNet]]] ne "NULL" } {
+      set regional $ahead
+    }
+    set regional_output [[$regional findITerm GCLK] getNet]
     set pending [list $regional_output]
     set flop_net NULL
     while { $flop_net eq "NULL" && [llength $pending] > 0 } {
@@ -160,10 +154,11 @@ proc damage_leaf_flops_early { } {
     puts "damage: leaf gate [$leaf getName] put in front of the $most flops on [$flop_net getName]"
   }
 
-  set clock_pin [$leaf findITerm CLK]
-  $clock_pin disconnect
-  $clock_pin connect $regional_output
-  puts "damage: [$leaf getName] ($most flops) clocked from [$regional getName]'s output"
+  foreach index { 0 1 } {
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [list "[$leaf getName]/CLK"] \
+      -buffer_name damage_delay_$index -net_name damage_delay_$index
+  }
+  puts "damage: two hold buffers ahead of [$leaf getName] ($most flops)"
 }
 
-damage_leaf_flops_early
+damage_leaf_flops_late
