@@ -1731,3 +1731,80 @@ test-own-checks-lowpower: $(CHECK_ODB) $(CHECK_SPEF)
 	    grep -q "^FAIL $$expected" $$log || { echo "$$name: no 'FAIL $$expected' in $$log"; exit 1; }; \
 	    echo "$$name: failed as expected"; \
 	done
+
+# Power and hold buffer census
+# Power by group from a sign-off run, with the estimates of release 4.0's
+# changes, and the hold buffers by the endpoint they protect, from the final
+# database that the run signed off (make power-census RELEASE=3.1, or
+# CENSUS_SIGNOFF and CENSUS_RESULTS for a run that RELEASE does not name).
+# Release 3.1's layout is an ECO of release 3.0's, so the databases of the
+# earlier flow stages, which date the hold buffers, are release 3.0's.
+.PHONY: power-census test-power-census
+CENSUS_DIR ?= $(BUILD)/census
+CENSUS_OUT ?= $(CENSUS_DIR)/out
+CENSUS_SIGNOFF ?= $(HANDOFF_SIGNOFF)
+CENSUS_RESULTS ?= $(HANDOFF_RESULTS)
+CENSUS_LIMITS ?= $(HANDOFF_LIMITS)
+CENSUS_GOAL_LIMITS ?= signoff/$(TOP)_lowpower.limits.toml
+CENSUS_STAGE_RESULTS ?= $(if $(filter 3.1,$(RELEASE)),$(dir $(HANDOFF_RESULTS))compact,$(CENSUS_RESULTS))
+CENSUS_TAGS := func.FF func.SS shift.FF shift.SS
+CENSUS_ARGUMENTS = --signoff $(CENSUS_SIGNOFF) --def $(CENSUS_RESULTS)/6_final.def --limits $(CENSUS_LIMITS) \
+	--goal-limits $(CENSUS_GOAL_LIMITS) --clock-network $(CENSUS_DIR)/power/clock_network.txt \
+	--flow-config flow/config.mk --clocks-sdc constraints/functional_clocks.sdc
+
+power-census:
+	@rm -rf $(CENSUS_DIR)/walk $(CENSUS_DIR)/timing
+	@mkdir -p $(CENSUS_DIR)/power $(CENSUS_DIR)/walk $(CENSUS_DIR)/timing $(CENSUS_OUT)
+	ODB=$(CENSUS_RESULTS)/6_final.odb CLOCK_NETWORK=$(CENSUS_DIR)/power/clock_network.txt \
+	    $(call pnr_script,scripts/clock_network.tcl,$(CENSUS_DIR)/power/clock_network.log)
+	ODB=$(CENSUS_RESULTS)/6_final.odb CENSUS_DIR=$(CENSUS_DIR)/walk \
+	    $(call pnr_script,scripts/power_census.tcl,$(CENSUS_DIR)/walk/walk.log)
+	@for tag in $(CENSUS_TAGS); do \
+	    echo "timing $$tag"; \
+	    MODE=$${tag%.*} CORNER=$${tag#*.} THREADS=$(THREADS) ODB=$(CENSUS_RESULTS)/6_final.odb \
+	    SPEF=$(CENSUS_RESULTS)/6_final.spef CLOCK_CELLS=$(CENSUS_DIR)/walk/clock_cells.tsv CENSUS_DIR=$(CENSUS_DIR)/timing \
+	        $(call pnr_script,scripts/hold_census.tcl,$(CENSUS_DIR)/timing/$$tag.log); \
+	done
+	@stages=""; \
+	for stage in CTS:4_cts:placement "global route:5_1_grt:global_routing"; do \
+	    label=$${stage%%:*}; rest=$${stage#*:}; odb=$(CENSUS_STAGE_RESULTS)/$${rest%%:*}.odb; \
+	    [ -f $$odb ] || { echo "no $$odb, so the hold buffers are not dated by stage"; continue; }; \
+	    echo "timing $$label"; \
+	    TAG=$${rest%%:*}.func.FF MODE=func CORNER=FF ESTIMATE=$${rest#*:} SPEF= THREADS=$(THREADS) ODB=$$odb \
+	    CLOCK_CELLS=$(CENSUS_DIR)/walk/clock_cells.tsv CENSUS_DIR=$(CENSUS_DIR)/timing \
+	        $(call pnr_script,scripts/hold_census.tcl,$(CENSUS_DIR)/timing/$${rest%%:*}.log); \
+	done
+	@set --; for stage in 4_cts:CTS "5_1_grt:global route"; do \
+	    delays=$(CENSUS_DIR)/timing/delays.$${stage%%:*}.func.FF.tsv; \
+	    [ ! -f $$delays ] || set -- "$$@" --stage "$${stage#*:}=$$delays"; \
+	done; \
+	$(PYTHON) scripts/power_census.py $(CENSUS_ARGUMENTS) --walk $(CENSUS_DIR)/walk --timing $(CENSUS_DIR)/timing "$$@" \
+	    --title "release $(RELEASE) ($(notdir $(CENSUS_RESULTS)))" --out $(CENSUS_OUT) > $(CENSUS_DIR)/power_census.log \
+	    || { cat $(CENSUS_DIR)/power_census.log; exit 1; }
+	tail -6 $(CENSUS_OUT)/power_estimates.txt
+
+# Each case damages a copy of the run or of the database walk, and the census
+# must stop with its own message.
+CENSUS_CASES := no_activity:"activity.tcl does not exist" \
+	hold_buffer_missing:"hold buffers are in the power table or the database walk alone" \
+	sram_pin_missing:"is not a clock sink of the database"
+
+test-power-census:
+	@test -f $(CENSUS_DIR)/walk/hold.tsv || { echo "run make power-census first"; exit 1; }
+	@for case in $(CENSUS_CASES); do \
+	    name=$${case%%:*}; expected=$${case#*:}; tree=$(CENSUS_DIR)/damaged/$$name; \
+	    rm -rf $$tree; mkdir -p $$tree/run $$tree/walk; \
+	    for entry in $(abspath $(CENSUS_SIGNOFF))/*; do ln -s $$entry $$tree/run/; done; \
+	    cp $(CENSUS_DIR)/walk/*.tsv $$tree/walk/; \
+	    case $$name in \
+	        no_activity) rm $$tree/run/activity ;; \
+	        hold_buffer_missing) sed -i '2d' $$tree/walk/hold.tsv ;; \
+	        sram_pin_missing) sed -i '/u_acc_tone2\.u_macro\/rclk/d' $$tree/walk/sinks.tsv ;; \
+	    esac; \
+	    if $(PYTHON) scripts/power_census.py $(subst --signoff $(CENSUS_SIGNOFF),--signoff $$tree/run,$(CENSUS_ARGUMENTS)) \
+	        --walk $$tree/walk --timing $(CENSUS_DIR)/timing --out $$tree/out > $$tree/log 2>&1; then \
+	        echo "$$name: the census passed a bad input"; exit 1; \
+	    fi; \
+	    grep -q "^FAIL power census: .*$$expected" $$tree/log || { echo "$$name: no '$$expected' in $$tree/log"; cat $$tree/log; exit 1; }; \
+	    echo "$$name: failed as expected: $$(cat $$tree/log)"; \
+	done
