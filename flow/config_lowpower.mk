@@ -9,3 +9,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config_compact.mk
 # hook after it feeds them from the despread gate's output.
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk_lowpower.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts_lowpower.tcl
+
+# Routing
+# SRAM pins still marked after the released hook have their one cell moved
+# level with the pin.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_markers_lowpower.tcl

@@ -1,10 +1,9 @@
 # Leaf gates of the low-power release, then the released repair
 #
 # The tree builder took the leaf gates as sinks and put them level with the
-# region's flops. They move to the region's gate output instead: the held
-# result's gate directly, the port gates through one feed buffer at their
-# centroid, so that the SRAM clock pins and the held flops arrive with the
-# rest of the region. Tree buffers that fed only leaf gates go.
+# region's flops. They move up to the region's gate instead, so that the
+# SRAM clock pins and the held flops arrive with the rest of the region.
+# Tree buffers that fed only leaf gates go.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -38,10 +37,27 @@ proc iqc_is_regional { gate } {
   return [expr { $driver ne "NULL" && [string match "clk_trunk_*" [$driver getName]] }]
 }
 
-set leaf_gates {}
+# Leaf gates: the clock gates down the tree of a regional gate
+set regional_gates {}
 foreach inst [$block getInsts] {
-  if { [iqc_is_gate $inst] && ![iqc_is_regional $inst] } {
-    lappend leaf_gates $inst
+  if { [iqc_is_gate $inst] && [iqc_is_regional $inst] } {
+    lappend regional_gates $inst
+  }
+}
+set leaf_gates {}
+foreach gate $regional_gates {
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [iqc_net_loads $net] {
+      set inst [$iterm getInst]
+      if { [iqc_is_gate $inst] } {
+        lappend leaf_gates $inst
+      } elseif { [string match "BUF*" [[$inst getMaster] getName]] } {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
   }
 }
 
@@ -72,10 +88,29 @@ foreach leaf $leaf_gates {
   dict lappend feeds [$driver getName] $leaf
 }
 
+# One buffer right beside each regional gate takes the leaf gates' load off
+# the gate's output. It drives the held result's gate directly, and the port
+# gates through a second buffer at their centroid.
+proc iqc_new_feed { name input x y } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr { round($x) }] [expr { round($y) }]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 set feed_buffers {}
 dict for { gate_name leaves } $feeds {
   set gate [$block findInst $gate_name]
-  set gate_net [[$gate findITerm GCLK] getNet]
+  regexp {^u_gate_([a-z]+)} $gate_name - region
+  lassign [$gate getLocation] gate_x gate_y
+  set feed [iqc_new_feed clk_leaf_$region [[$gate findITerm GCLK] getNet] [expr { $gate_x + $dbu }] $gate_y]
+  set feed_net [[$feed findITerm Y] getNet]
+  lappend feed_buffers $feed
   set ports {}
   foreach leaf $leaves {
     set drives_macro 0
@@ -87,8 +122,8 @@ dict for { gate_name leaves } $feeds {
     if { $drives_macro } {
       lappend ports $leaf
     } else {
-      [$leaf findITerm CLK] connect $gate_net
-      puts "post-CTS: [$leaf getName] on $gate_name's output"
+      [$leaf findITerm CLK] connect $feed_net
+      puts "post-CTS: [$leaf getName] on clk_leaf_$region"
     }
   }
   if { [llength $ports] == 0 } {
@@ -101,25 +136,98 @@ dict for { gate_name leaves } $feeds {
     set sum_x [expr { $sum_x + $x }]
     set sum_y [expr { $sum_y + $y }]
   }
-  regexp {^u_gate_([a-z]+)} $gate_name - region
-  set name clk_leaf_$region
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] $name]
-  set feed_net [odb::dbNet_create $block ${name}_net]
-  $feed_net setSigType CLOCK
-  [$buffer findITerm A] connect $gate_net
-  [$buffer findITerm Y] connect $feed_net
   set count [llength $ports]
-  $buffer setLocation [expr { round($sum_x / $count) }] [expr { round($sum_y / $count) }]
-  $buffer setPlacementStatus PLACED
+  set port_feed [iqc_new_feed clk_leaf_${region}_ports $feed_net [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
   foreach leaf $ports {
-    [$leaf findITerm CLK] connect $feed_net
+    [$leaf findITerm CLK] connect [[$port_feed findITerm Y] getNet]
   }
-  lappend feed_buffers $buffer
-  puts "post-CTS: $name on $gate_name's output feeds $count port gates"
+  lappend feed_buffers $port_feed
+  puts "post-CTS: clk_leaf_${region}_ports on clk_leaf_$region feeds $count port gates"
 }
 detailed_placement
 foreach buffer $feed_buffers {
   $buffer setPlacementStatus FIRM
 }
+
+# Drives of the port feed and the port gates
+# The SRAM clock pins take 25 fF each. The drives that bring their mean late
+# arrival closest to the mean of the region's flops are kept, which is where
+# the tree builder put them in the releases before.
+set ::clock_tree_built 1
+read_sdc $::env(IQC_FLOW_SDC)
+foreach clock [all_clocks] {
+  if { ![$clock is_virtual] } {
+    set_propagated_clock $clock
+  }
+}
+set_case_analysis 0 [get_ports scan_mode]
+estimate_parasitics -placement
+
+proc iqc_mean_late { pins } {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr { $total + [get_property $pin arrival_max_rise] }]
+  }
+  return [expr { $total / [llength $pins] }]
+}
+
+foreach port_feed [lsearch -all -inline -glob [lmap buffer $feed_buffers { $buffer getName }] *_ports] {
+  regexp {^clk_leaf_([a-z]+)_ports$} $port_feed - region
+  set region_flops {}
+  set sram_pins {}
+  set port_gates {}
+  foreach iterm [iqc_net_loads [[[$block findInst $port_feed] findITerm Y] getNet]] {
+    set gate [$iterm getInst]
+    lappend port_gates [$gate getName]
+    foreach load [iqc_net_loads [[$gate findITerm GCLK] getNet]] {
+      lappend sram_pins [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    }
+  }
+  set pending [list [[[$block findInst u_gate_$region.u_icg] findITerm GCLK] getNet]]
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [iqc_net_loads $net] {
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if { [regexp {^(SDF|DFF)} $master_name] } {
+        lappend region_flops [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      } elseif { [regexp {^BUF} $master_name] && ![string match clk_leaf_* [$inst getName]] } {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  set target [iqc_mean_late $region_flops]
+  foreach gate $port_gates {
+    [$block findInst $gate] setPlacementStatus PLACED
+  }
+  set best ""
+  set best_error ""
+  foreach feed_cell { BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L } {
+    foreach gate_cell { ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L } {
+      replace_cell $port_feed $feed_cell
+      foreach gate $port_gates {
+        replace_cell $gate $gate_cell
+      }
+      set error [expr { abs([iqc_mean_late $sram_pins] - $target) }]
+      if { $best eq "" || $error < $best_error - 0.5 } {
+        set best [list $feed_cell $gate_cell]
+        set best_error $error
+      }
+    }
+  }
+  lassign $best feed_cell gate_cell
+  replace_cell $port_feed $feed_cell
+  foreach gate $port_gates {
+    replace_cell $gate $gate_cell
+  }
+  puts [format "post-CTS: %s %s, port gates %s, SRAM clock pins %.1f late against the region's flops at %.1f" \
+    $port_feed $feed_cell $gate_cell [iqc_mean_late $sram_pins] $target]
+}
+detailed_placement
+foreach leaf $leaf_gates {
+  $leaf setPlacementStatus FIRM
+}
+unset_case_analysis [get_ports scan_mode]
 
 source $::env(IQC_FLOW_DIR)/post_cts.tcl
