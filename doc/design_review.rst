@@ -473,3 +473,128 @@ equivalence with renamed registers were sound too. It did not check real
 nets, distances, slacks or FF hold on a database, nor CI's time, the
 hand-off's Liberty arcs, the router's collateral reroutes, or whether the
 four-state run sees the netlist built from spares.
+
+Release 4.0
+-----------
+
+Release 4.0, ``ceibo_iqc_lowpower``, implements release 3.1's function anew
+in release 3.0's outline and pins, with the power at the workload cut from
+53.2 mW to at most 45.5 mW. Its plan was reviewed against the requirements,
+the implemented RTL, constraints, flow and checks, release 1.0's sign-off
+power and activity, and the SRAM views. The first finding showed that the
+first plan could not reach the goal, so the two-chip despread pass was added
+and the revised plan was reviewed again. The nine findings below were fixed
+in the plan before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The first estimate was off by a factor of two. The SRAM views charge
+       1.345 pJ on every rising and falling clock edge, and the despread
+       gate is open in 48.8% of the workload's cycles, not 97%. Port gates
+       alone bring the block to about 48.8 mW, and removing every hold
+       buffer saves at most 1.1 mW more.
+     - high
+     - The plan is restated from the measured activity, and the despread
+       engine adds two chips per pass, which halves the accumulator SRAM
+       accesses (about 44 mW for the block). The goal stays at 45.5 mW.
+     - the sign-off's power figure of release 4.0 and the table of power by
+       group against release 3.1 (specification, section Low-power release)
+   * - P2
+     - The lock does not cover every input of the earlier releases. The
+       Makefile, the tool include, design.json and the patched-copy script
+       feed every release, and with CI running only release 4.0's layout a
+       Makefile change that moves release 1.0's synthesis would land green.
+     - medium
+     - CI synthesizes every release and compares each netlist with a
+       committed hash, and ``make signoff`` compares each earlier release's
+       final DEF with its committed hash.
+     - ``make check-netlist-hashes`` in CI, ``make check-def-hashes`` in
+       ``make signoff``, and ``make test-release-hashes``, which sees each
+       fail on a changed byte and on a missing file
+   * - P3
+     - The clock check follows a clock gate only when its name starts with
+       u_gate_, so the SRAM pins behind port gates would drop out of the
+       walk, and a pin at 370 ps would pass.
+     - low
+     - The walk follows every clock gate, reports the leaf gates with their
+       arrivals, and judges every sink behind them.
+     - ``make test-own-checks-lowpower``: an SRAM pin pushed past 350 ps
+       behind its port gate, and the held flops pushed late
+   * - P4
+     - The gating probe cannot grow inside the locked bench, since the probe
+       and its checker sit in the locked bench file and in release 3.1's
+       locked bench patch.
+     - low
+     - Release 4.0 has a bench patch of its own (see P5).
+     - the probe's damaged copies (``make test-lowpower-probe``)
+   * - P5
+     - The locked gating checker fails on the paired design. It requires
+       the despread gate open at least 128 cycles between two chip ends,
+       and after every even chip the paired design opens it for about 50,
+       so the probe fails 32 times a frame on correct RTL.
+     - medium
+     - Release 4.0's bench patch changes only the gating checker and the
+       probe: 128 cycles between the ends of chips 2k+1 and 2k+2, the gate
+       open in the held load, and the port checks. The checker judges only
+       with the probe built in, which no sign-off run does, so every check
+       of the sign-off bench stays as it is.
+     - the probe on release 4.0's RTL and its damaged copies
+   * - P6
+     - The second operand was neither timed nor counted. Adding the second
+       chip inside the read-add-write loop puts a select, an XOR and an
+       adder level on a loop with 93 ps of slack at SS, and registering it
+       apart adds some 260 flops and takes utilization to about 72%.
+     - medium
+     - The pair sum is formed in the select stage into the addend
+       register, widened to 27 bits, so the loop keeps its two-input add.
+       Utilization lands near 71%, and release 4.0 states its own ceiling
+       with its reason.
+     - the despread loop's slack at SS in the before-and-after table, and
+       the floorplan check with the stated ceiling
+   * - P7
+     - Dropping the held result on an abort breaks a kept update. In
+       continuous mode a loopback reset can abort frame N+1 a few cycles
+       after its first sample while frame N's chip 63 result is still
+       coming, and the specification keeps that update. Cleared on the
+       abort, chip 62 adds zero or the pass never starts.
+     - medium
+     - Pairing goes by chip_number bit 0 alone: an even result always loads
+       the held register, an odd one always starts a pass, and nothing is
+       cleared by an abort.
+     - the bench's boundary runs, which abort the next frame at the end of
+       a frame
+   * - P8
+     - The port gates' clock room was quoted from the wrong pin. 135 to
+       153 ps is the despread gate's input, and its output is 45 to 50 ps
+       later.
+     - low
+     - The budget is restated from release 3.1's clock report, and each
+       port gate's input arrival is reported against it.
+     - the clock check's leaf gate report
+   * - P9
+     - The held result's gate changes function. Held open, it reloads the
+       held register every cycle and the tap words come out wrong, so a
+       statement that a gate held open changes no function was wrong for
+       it.
+     - low
+     - The held register loads through its own leaf gate as its load
+       control, and that enable is timed and tested as functional.
+     - the sign-off bench and mutants, and the probe's held-gate case
+
+The review found the pair arithmetic sound (sums of sign-extended values
+modulo 2^32, so the accumulators after chip 63 equal release 3.1's), as well
+as the pass of chips 0 and 1 to a zero base, the interlock with the previous
+frame's solve, frame_cycles, late chip results, a core reset in mid-pass, the
+port gates' registered enables, the read data used only after a read, the
+SRAM read slack at SS and the write-side hold at FF with the pins' arrival
+kept. It did not check release 3.0's and 3.1's slacks and clock tree at the
+new density, the tree builder with leaf gates, routed timing with the gates
+in place, the mutant draw on the new RTL, or CI's time per step.

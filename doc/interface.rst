@@ -5,13 +5,19 @@ This is what the neighbours and software see of ``ceibo_iqc``: its ports, the
 register ring, the registers and the order of events where requests meet. The
 function behind it is in the specification, *Ceibo-IQC specification*.
 
-This document describes release 3.1. Release 1.1 adds the clip status
-(STATUS bit 10, STATUS_CLEAR bit 10 and CLIP_ADDR at 0x048) to release 1.0,
-releases 2.0 and 3.0 have release 1.1's function, and release 3.1 adds the
-stall status (STATUS bit 11 and STATUS_CLEAR bit 11) to release 3.0. In
+This document describes releases 3.1 and 4.0. Release 1.1 adds the clip
+status (STATUS bit 10, STATUS_CLEAR bit 10 and CLIP_ADDR at 0x048) to release
+1.0, releases 2.0 and 3.0 have release 1.1's function, and release 3.1 adds
+the stall status (STATUS bit 11 and STATUS_CLEAR bit 11) to release 3.0. In
 release 1.0 STATUS bits 10 and 11 and address 0x048 read 0, and in releases
 1.1 to 3.0 STATUS bit 11 reads 0. Everything else is the same in every
 release.
+
+Release 4.0 draws less power and changes nothing at the ports: the same
+ports, registers, timing budgets, pins and frame timing as release 3.1, with
+frame_cycles unchanged. Inside, the despread engine adds two chips per pass
+and each accumulator SRAM port has its own clock gate, which software and the
+neighbours cannot see.
 
 Ports
 -----
