@@ -650,16 +650,36 @@ ifeq ($(GRADE),1125)
 # Both releases: release 1.0 from its frozen sources, then the ECO of release
 # 1.1, and then the 1.25 GHz grade. Release 1.1's layout and synthesis are
 # further prerequisites, named after the rules that set their variables.
+# Every layout is built first, one after another. The sign-offs then run in
+# two streams side by side, releases 1.0, 1.1 and 2.0 in one and releases
+# 3.0, 3.1 and 4.0 in the other, each stream with a log of its own.
+SIGNOFF_STREAMS := $(BUILD)/signoff/streams
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST) $(PICTURE_DIR)/marked.txt
+	$(MAKE) --no-print-directory GRADE=1250 finish
+	$(MAKE) --no-print-directory GRADE=compact finish stall-finish
+	$(MAKE) --no-print-directory GRADE=lowpower finish
+	mkdir -p $(SIGNOFF_STREAMS)
 	status=0; \
-	$(call signoff_release,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),,SCAN_NETLIST=$(FINAL_NETLIST)) \
-	$(MAKE) --no-print-directory check-clip-except || status=1; \
-	$(call signoff_release,$(CLIP_SIGNOFF_CONFIG),$(CLIP_SIGNOFF_OUT),clip_,$(CLIP_OWN_CHECK_VARIABLES)) \
-	$(MAKE) --no-print-directory test-clip-probe || status=1; \
-	$(MAKE) --no-print-directory test-stall-probe || status=1; \
-	$(MAKE) --no-print-directory GRADE=1250 signoff || status=1; \
-	$(MAKE) --no-print-directory check-compact-pin-reference || status=1; \
-	$(MAKE) --no-print-directory GRADE=compact signoff || status=1; \
+	( \
+	    status=0; \
+	    $(call signoff_release,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),,SCAN_NETLIST=$(FINAL_NETLIST)) \
+	    $(MAKE) --no-print-directory check-clip-except || status=1; \
+	    $(call signoff_release,$(CLIP_SIGNOFF_CONFIG),$(CLIP_SIGNOFF_OUT),clip_,$(CLIP_OWN_CHECK_VARIABLES)) \
+	    $(MAKE) --no-print-directory test-clip-probe || status=1; \
+	    $(MAKE) --no-print-directory test-stall-probe || status=1; \
+	    $(MAKE) --no-print-directory GRADE=1250 signoff || status=1; \
+	    exit $$status \
+	) > $(SIGNOFF_STREAMS)/releases_1.log 2>&1 & first=$$!; \
+	( \
+	    status=0; \
+	    $(MAKE) --no-print-directory check-compact-pin-reference || status=1; \
+	    $(MAKE) --no-print-directory GRADE=compact signoff || status=1; \
+	    $(MAKE) --no-print-directory GRADE=lowpower signoff || status=1; \
+	    exit $$status \
+	) > $(SIGNOFF_STREAMS)/releases_3.log 2>&1 & second=$$!; \
+	wait $$first || { echo "releases 1.0 to 2.0: failed"; status=1; }; \
+	wait $$second || { echo "releases 3.0 to 4.0: failed"; status=1; }; \
+	cat $(SIGNOFF_STREAMS)/releases_1.log $(SIGNOFF_STREAMS)/releases_3.log; \
 	$(MAKE) --no-print-directory check-def-hashes || status=1; \
 	$(MAKE) --no-print-directory test-release-hashes || status=1; \
 	exit $$status
@@ -676,6 +696,28 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST) $(GRADE_SOURCES)
 	$(MAKE) --no-print-directory test-check-spare-cells || status=1; \
 	$(MAKE) --no-print-directory stall-signoff || status=1; \
 	exit $$status
+else ifeq ($(GRADE),lowpower)
+# The low-power release. Its frozen check and its pin comparison read release
+# 3.0's final layout, which its own make does not build.
+LOWPOWER_PIN_ORDER_DIR := $(GRADE_BUILD)/pin_order
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST) $(GRADE_SOURCES)
+	@test -f $(COMPACT_RESULTS)/6_final.def || { echo "release 3.0's final layout is missing: make GRADE=compact finish"; exit 1; }
+	status=0; \
+	$(call signoff_release,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),lowpower_,SCAN_NETLIST=$(FINAL_NETLIST)) \
+	$(MAKE) --no-print-directory check-compact-pin-order COMPACT_PIN_DEF=$(FINAL_DEF) COMPACT_PIN_ORDER_DIR=$(LOWPOWER_PIN_ORDER_DIR) || status=1; \
+	$(MAKE) --no-print-directory check-lowpower-pins || status=1; \
+	$(MAKE) --no-print-directory test-check-spare-cells || status=1; \
+	$(MAKE) --no-print-directory test-own-checks-lowpower || status=1; \
+	$(MAKE) --no-print-directory test-lowpower-probe || status=1; \
+	$(MAKE) --no-print-directory test-gating-lowpower || status=1; \
+	exit $$status
+
+# Pins against release 3.0's final layout, position for position
+.PHONY: check-lowpower-pins
+check-lowpower-pins:
+	@mkdir -p $(LOWPOWER_PIN_ORDER_DIR)
+	$(PYTHON) scripts/compare_pin_order.py --released $(COMPACT_RESULTS)/6_final.def --layout $(FINAL_DEF) \
+	    --table $(LOWPOWER_PIN_ORDER_DIR)/pins_release_3_0.txt
 else
 # The 1.25 GHz grade. Its sign-off compares the pins with release 1.1's final
 # layout, which the grade's own make does not build: its rules here would
@@ -1194,52 +1236,75 @@ check-tools:
 	@echo "tools found"
 
 # The 1.25 GHz grade's steps in CI, each run by make in the grade's mode
-G1250_CI_STEPS := g1250-signoff-ci g1250-synth g1250-place g1250-equivalence
+G1250_CI_STEPS := g1250-signoff-ci g1250-synth
 .PHONY: $(G1250_CI_STEPS)
 $(G1250_CI_STEPS):
 	$(MAKE) --no-print-directory GRADE=1250 $(patsubst g1250-%,%,$@)
 
-# The compact derivative's steps in CI: its layout through placement on
-# release 1.1's synthesis, which CI builds already, with the floorplan check,
-# the pin order against release 1.1 and its damaged copies, and equivalence
-COMPACT_CI_STEPS := compact-place compact-check-floorplan compact-pin-order compact-equivalence
-.PHONY: $(COMPACT_CI_STEPS)
-compact-place compact-check-floorplan compact-equivalence:
-	$(MAKE) --no-print-directory GRADE=compact $(patsubst compact-%,%,$@)
-
-compact-pin-order:
-	$(MAKE) --no-print-directory check-compact-pin-order test-compact-pin-order COMPACT_PIN_DEF=$(COMPACT_RESULTS)/3_5_place_dp.def
-
 # Release 3.1's steps in CI: its bench, coverage and mutants, its cases, its
-# synthesis and the proof against its patched RTL. To make room, release
-# 1.1's bench through the sign-off command (350 s) and its clear probe
-# (279 s) run in make signoff, whose release 1.1 sign-off runs the same bench,
-# coverage and mutants, as does release 3.1's stall probe.
+# synthesis and the proof against its patched RTL
 STALL_CI_STEPS := signoff-ci-stall check-cases-stall stall-synth stall-equivalence-synth
 
+# Release 4.0's steps in CI: its bench, coverage and mutants, its probe and
+# gating copies, its synthesis and proof, and its layout through placement
+# with the placement, floorplan and pin checks, their bad cases, the scan
+# shift and the proof of the placed netlist, each run by make in its mode
+LOWPOWER_LAYOUT_CI_STEPS := lowpower-place lowpower-check-placement lowpower-test-check-placement \
+	lowpower-check-floorplan lowpower-test-check-floorplan lowpower-equivalence lowpower-scan-shift \
+	lowpower-test-scan-shift
+.PHONY: $(LOWPOWER_LAYOUT_CI_STEPS) lowpower-pin-order
+$(LOWPOWER_LAYOUT_CI_STEPS):
+	$(MAKE) --no-print-directory GRADE=lowpower $(patsubst lowpower-%,%,$@)
+
+lowpower-pin-order:
+	$(MAKE) --no-print-directory check-compact-pin-order COMPACT_PIN_DEF=$(abspath $(FLOW_WORK))/results/asap7/$(TOP)/lowpower/3_5_place_dp.def \
+	    COMPACT_PIN_ORDER_DIR=$(LOWPOWER_DIR)/pin_order
+
 # What CI runs. Every step runs, and the target fails if any failed.
-# Release 1.0's bench through the sign-off command, its early sign-off on the
-# placed DEF and its four-state reset run are left to make signoff, whose full
-# sign-off and own checks cover them on the same sources and the final layout,
-# to keep CI near 20 minutes with the 1.25 GHz grade's steps. So are the
-# grade's four gate-only damaged copies at 799 ps (make test-gating-g1250),
-# since its RTL is release 1.1's, whose copies CI runs, and, to make room for
-# the compact derivative's steps, the grade's alignment test at 800 and
-# 799 ps (make test-g1250-alignment, 135 s).
-CI_STEPS := check-tools test-gating synth place check-placement test-check-placement equivalence \
-	check-floorplan test-check-floorplan scan-shift test-scan-shift test-xcheck \
-	check-cases test-gating-clip clip-synth clip-equivalence-synth \
-	$(G1250_CI_STEPS) $(COMPACT_CI_STEPS) $(STALL_CI_STEPS) check-netlist-hashes test-netlist-hashes
+# The layouts of releases 1.0 to 3.1 are built and signed off by make
+# signoff alone: their layout inputs are locked, and every release's
+# synthesis runs here against its committed netlist hash. The patched copies
+# are made first, and the rest runs in three lanes side by side, each lane's
+# steps one after another with a log of its own: the benches of releases 1.0
+# to 3.1, release 4.0's bench, probe and gating copies, and the syntheses,
+# proofs and release 4.0's layout steps.
+CI_FIRST := check-tools clip-sources g1250-sources stall-sources lowpower-sources
+CI_LANE_1 := test-gating test-gating-clip g1250-signoff-ci signoff-ci-stall check-cases check-cases-stall
+CI_LANE_2 := signoff-ci-lowpower test-lowpower-probe test-gating-lowpower
+CI_LANE_3 := synth clip-synth g1250-synth stall-synth lowpower-synth check-netlist-hashes test-netlist-hashes \
+	clip-equivalence-synth stall-equivalence-synth lowpower-equivalence-synth test-xcheck \
+	$(LOWPOWER_LAYOUT_CI_STEPS) lowpower-pin-order
+CI_STEPS := $(CI_FIRST) $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
+CI_LOGS := $(BUILD)/ci
+
+# $(call ci_lane,STEPS,NAME): each step in order, its output and time in
+# the lane's log and its verdict in the lane's status file
+define ci_lane
+for step in $(1); do \
+    echo "=== $$step"; started=$$(date +%s); \
+    if $(MAKE) --no-print-directory $$step; then verdict=passed; else verdict=failed; fi; \
+    echo "=== $$step $$verdict, took $$(( $$(date +%s) - started )) s"; \
+    echo "$$verdict $$step" >> $(CI_LOGS)/$(2).status; \
+done > $(CI_LOGS)/$(2).log 2>&1
+endef
+
 ci:
-	failed=; passed=0; count=0; \
-	for step in $(CI_STEPS); do \
-	    echo "=== $$step"; \
-	    count=$$((count + 1)); started=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed="$$failed $$step"; fi; \
-	    echo "=== $$step took $$(( $$(date +%s) - started )) s"; \
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS)
+	$(call ci_lane,$(CI_FIRST),first); cat $(CI_LOGS)/first.log
+	( $(call ci_lane,$(CI_LANE_1),lane_1) ) & \
+	( $(call ci_lane,$(CI_LANE_2),lane_2) ) & \
+	( $(call ci_lane,$(CI_LANE_3),lane_3) ) & \
+	wait
+	@cat $(CI_LOGS)/lane_1.log $(CI_LOGS)/lane_2.log $(CI_LOGS)/lane_3.log
+	@grep -h '^=== .* took' $(CI_LOGS)/*.log
+	@missing=; for step in $(CI_STEPS); do \
+	    grep -qx "\(passed\|failed\) $$step" $(CI_LOGS)/*.status || missing="$$missing $$step"; \
 	done; \
-	echo "$$passed passed, $$((count - passed)) failed"; \
-	if [ -n "$$failed" ]; then echo "CI failed:$$failed"; exit 1; fi; \
+	passed=$$(cat $(CI_LOGS)/*.status | grep -c '^passed ' || true); \
+	failed=$$(sed -n 's/^failed //p' $(CI_LOGS)/*.status | tr '\n' ' '); \
+	echo "$$passed passed, $$(cat $(CI_LOGS)/*.status | grep -c '^failed ' || true) failed of $(words $(CI_STEPS))"; \
+	if [ -n "$$missing" ]; then echo "CI failed: no verdict for$$missing"; exit 1; fi; \
+	if [ -n "$$failed" ]; then echo "CI failed: $$failed"; exit 1; fi; \
 	echo "CI passed"
 
 clean:
@@ -1808,3 +1873,23 @@ test-power-census:
 	    grep -q "^FAIL power census: .*$$expected" $$tree/log || { echo "$$name: no '$$expected' in $$tree/log"; cat $$tree/log; exit 1; }; \
 	    echo "$$name: failed as expected: $$(cat $$tree/log)"; \
 	done
+
+# Release 4.0's leaf gates
+# The copy's bench with its gating probe judges each accumulator SRAM port's
+# clock and the held result's gate edge by edge. It must pass on the copy's RTL
+# and fail on each damaged copy under tests/cases/lowpower_gating with the
+# message that the case names. The four regional gating cases must still fail.
+# LOWPOWER_PROBE_CASES and LOWPOWER_GATING_CASES may name a folder with some of
+# the cases, to build fewer benches at once.
+.PHONY: test-lowpower-probe test-gating-lowpower
+LOWPOWER_PROBE_DIR ?= $(abspath $(LOWPOWER_DIR)/probe)
+LOWPOWER_PROBE_CASES ?= tests/cases/lowpower_gating
+LOWPOWER_PROBE_RUNS := +test=workload +test=single +test=lbreset +test=boundary
+LOWPOWER_GATING_DIR ?= $(abspath $(LOWPOWER_DIR)/gating)
+LOWPOWER_GATING_CASES ?= tests/cases/gating
+
+test-lowpower-probe: $(LOWPOWER_DESIGN)
+	$(call damaged_copies,$(LOWPOWER_DIR),$(LOWPOWER_PROBE_DIR),$(LOWPOWER_PROBE_CASES),$(LOWPOWER_PROBE_RUNS))
+
+test-gating-lowpower: $(LOWPOWER_DESIGN)
+	$(call damaged_copies,$(LOWPOWER_DIR),$(LOWPOWER_GATING_DIR),$(LOWPOWER_GATING_CASES),)
