@@ -224,6 +224,74 @@ foreach port_feed [lsearch -all -inline -glob [lmap buffer $feed_buffers { $buff
   puts [format "post-CTS: %s %s, port gates %s, SRAM clock pins %.1f late against the region's flops at %.1f" \
     $port_feed $feed_cell $gate_cell [iqc_mean_late $sram_pins] $target]
 }
+
+# Feed and drive of any other leaf gate
+# The held result's flops sit behind a tree of their own, about 100 ps deep,
+# so their gate moves next to the regional gate, where it can take the
+# regional gate's output with a stub instead of the feed buffer. The
+# connection and drive that bring the flops' mean nearest the region's are
+# kept.
+proc iqc_flops_below { net } {
+  set flops {}
+  set pending [list $net]
+  while { [llength $pending] > 0 } {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [iqc_net_loads $current] {
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if { [regexp {^(SDF|DFF)} $master_name] } {
+        lappend flops [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      } elseif { [regexp {^BUF} $master_name] && ![string match clk_leaf_* [$inst getName]] } {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $flops
+}
+
+dict for { gate_name leaves } $feeds {
+  set gate [$block findInst $gate_name]
+  regexp {^u_gate_([a-z]+)} $gate_name - region
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set feed_net [[[$block findInst clk_leaf_$region] findITerm Y] getNet]
+  set region_flops [iqc_flops_below $gate_net]
+  lassign [$gate getLocation] gate_x gate_y
+  foreach leaf $leaves {
+    set flops [iqc_flops_below [[$leaf findITerm GCLK] getNet]]
+    if { [llength $flops] == 0 } {
+      continue
+    }
+    set clock_pin [$leaf findITerm CLK]
+    $leaf setPlacementStatus PLACED
+    $leaf setLocation $gate_x [expr { $gate_y + 2 * $dbu }]
+    detailed_placement
+    set best ""
+    set best_error ""
+    foreach net [list $feed_net $gate_net] {
+      $clock_pin disconnect
+      $clock_pin connect $net
+      estimate_parasitics -placement
+      foreach cell { ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L } {
+        replace_cell [$leaf getName] $cell
+        set target [iqc_mean_late $region_flops]
+        set error [expr { abs([iqc_mean_late $flops] - $target) }]
+        if { $best eq "" || $error < $best_error - 0.5 } {
+          set best [list $net $cell]
+          set best_error $error
+        }
+      }
+    }
+    lassign $best net cell
+    $clock_pin disconnect
+    $clock_pin connect $net
+    replace_cell [$leaf getName] $cell
+    estimate_parasitics -placement
+    puts [format "post-CTS: %s %s on %s, its flops %.1f late against the region's flops at %.1f" \
+      [$leaf getName] $cell [$net getName] [iqc_mean_late $flops] [iqc_mean_late $region_flops]]
+  }
+}
+
 detailed_placement
 foreach leaf $leaf_gates {
   $leaf setPlacementStatus FIRM
