@@ -62,7 +62,10 @@ GRADE_SOURCES := $(GRADE_DESIGN)
 FLOW_VARIANT := lowpower
 FLOW_CONFIG := flow/config_lowpower.mk
 ORFS_VARIANT := FLOW_VARIANT=$(FLOW_VARIANT)
-CHECK_UTILIZATION_CEILING := 72
+# The held result, the wider addends and the pair adders add 364.6 um2 of
+# synthesized area (9,710.9 against release 3.1's 9,346.3), 2.3 points of
+# the 15,774 um2 core on top of the derivative's ceiling of 71%.
+CHECK_UTILIZATION_CEILING := 73
 else
 $(error GRADE must be 1125, 1250, compact or lowpower, not $(GRADE))
 endif
