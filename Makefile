@@ -1360,8 +1360,18 @@ HANDOFF_LIMITS := signoff/$(TOP)_compact.limits.toml
 HANDOFF_DIR := $(BUILD)/handoff-stall
 HANDOFF_DESIGN := $(TOP)_compact
 HANDOFF_SDC_CORNERS := SS TT FF
+else ifeq ($(RELEASE),4.0)
+# Release 4.0 is a drop-in for releases 3.0 and 3.1, with their design name,
+# pins and LEF, and its own layout and sign-off
+HANDOFF_PENDING_PREFIX := lowpower_
+HANDOFF_VARIANT := lowpower
+HANDOFF_SIGNOFF_NAME := $(TOP)_lowpower
+HANDOFF_LIMITS := signoff/$(TOP)_lowpower.limits.toml
+HANDOFF_DIR := $(BUILD)/handoff-lowpower
+HANDOFF_DESIGN := $(TOP)_compact
+HANDOFF_SDC_CORNERS := SS TT FF
 else
-$(error RELEASE must be 1.0, 1.1, 2.0, 3.0 or 3.1, not $(RELEASE))
+$(error RELEASE must be 1.0, 1.1, 2.0, 3.0, 3.1 or 4.0, not $(RELEASE))
 endif
 HANDOFF_PENDING_PREFIX ?=
 # The name of the delivered SDCs, and the corners that get one each. Without
