@@ -149,10 +149,7 @@ foreach buffer $feed_buffers {
   $buffer setPlacementStatus FIRM
 }
 
-# Drives of the port feed and the port gates
-# The SRAM clock pins take 25 fF each. The drives that bring their mean late
-# arrival closest to the mean of the region's flops are kept, which is where
-# the tree builder put them in the releases before.
+# Timing of the leaf gates, on placement estimates
 set ::clock_tree_built 1
 read_sdc $::env(IQC_FLOW_SDC)
 foreach clock [all_clocks] {
@@ -169,60 +166,6 @@ proc iqc_mean_late { pins } {
     set total [expr { $total + [get_property $pin arrival_max_rise] }]
   }
   return [expr { $total / [llength $pins] }]
-}
-
-foreach port_feed [lsearch -all -inline -glob [lmap buffer $feed_buffers { $buffer getName }] *_ports] {
-  regexp {^clk_leaf_([a-z]+)_ports$} $port_feed - region
-  set region_flops {}
-  set sram_pins {}
-  set port_gates {}
-  foreach iterm [iqc_net_loads [[[$block findInst $port_feed] findITerm Y] getNet]] {
-    set gate [$iterm getInst]
-    lappend port_gates [$gate getName]
-    foreach load [iqc_net_loads [[$gate findITerm GCLK] getNet]] {
-      lappend sram_pins [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
-    }
-  }
-  set pending [list [[[$block findInst u_gate_$region.u_icg] findITerm GCLK] getNet]]
-  while { [llength $pending] > 0 } {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [iqc_net_loads $net] {
-      set inst [$iterm getInst]
-      set master_name [[$inst getMaster] getName]
-      if { [regexp {^(SDF|DFF)} $master_name] } {
-        lappend region_flops [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-      } elseif { [regexp {^BUF} $master_name] && ![string match clk_leaf_* [$inst getName]] } {
-        lappend pending [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  set target [iqc_mean_late $region_flops]
-  foreach gate $port_gates {
-    [$block findInst $gate] setPlacementStatus PLACED
-  }
-  set best ""
-  set best_error ""
-  foreach feed_cell { BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L } {
-    foreach gate_cell { ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L } {
-      replace_cell $port_feed $feed_cell
-      foreach gate $port_gates {
-        replace_cell $gate $gate_cell
-      }
-      set error [expr { abs([iqc_mean_late $sram_pins] - $target) }]
-      if { $best eq "" || $error < $best_error - 0.5 } {
-        set best [list $feed_cell $gate_cell]
-        set best_error $error
-      }
-    }
-  }
-  lassign $best feed_cell gate_cell
-  replace_cell $port_feed $feed_cell
-  foreach gate $port_gates {
-    replace_cell $gate $gate_cell
-  }
-  puts [format "post-CTS: %s %s, port gates %s, SRAM clock pins %.1f late against the region's flops at %.1f" \
-    $port_feed $feed_cell $gate_cell [iqc_mean_late $sram_pins] $target]
 }
 
 # Feed and drive of any other leaf gate
@@ -292,9 +235,82 @@ dict for { gate_name leaves } $feeds {
   }
 }
 
+# Feed and drives of the port gates
+# The SRAM clock pins take 25 fF each. In release 3.1 they came 10 ps ahead
+# of the mean of the flops, and a later pin costs hold buffers on the write
+# side. The port gates hang from the port feed or straight from the region's
+# feed buffer, and the connection and drives that bring the pins' mean
+# nearest that lead are kept.
+set sram_lead 10.0
+foreach port_feed [lsearch -all -inline -glob [lmap buffer $feed_buffers { $buffer getName }] *_ports] {
+  regexp {^clk_leaf_([a-z]+)_ports$} $port_feed - region
+  set feed_name clk_leaf_$region
+  set port_net [[[$block findInst $port_feed] findITerm Y] getNet]
+  set feed_net [[[$block findInst $feed_name] findITerm Y] getNet]
+  set sram_pins {}
+  set port_gates {}
+  foreach iterm [iqc_net_loads $port_net] {
+    set gate [$iterm getInst]
+    lappend port_gates $gate
+    foreach load [iqc_net_loads [[$gate findITerm GCLK] getNet]] {
+      lappend sram_pins [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    }
+  }
+  set region_flops [iqc_flops_below [[[$block findInst u_gate_$region.u_icg] findITerm GCLK] getNet]]
+  foreach inst [concat $port_gates [list [$block findInst $port_feed] [$block findInst $feed_name]]] {
+    $inst setPlacementStatus PLACED
+  }
+  set drives { BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L }
+  set best ""
+  set best_error ""
+  foreach net [list $port_net $feed_net] {
+    foreach gate $port_gates {
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect $net
+    }
+    estimate_parasitics -placement
+    set driver [expr { $net eq $port_net ? $port_feed : $feed_name }]
+    set feed_cell [[[$block findInst $feed_name] getMaster] getName]
+    foreach drive $drives {
+      replace_cell $driver $drive
+      foreach gate_cell { ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L } {
+        foreach gate $port_gates {
+          replace_cell [$gate getName] $gate_cell
+        }
+        set target [expr { [iqc_mean_late $region_flops] - $sram_lead }]
+        set error [expr { abs([iqc_mean_late $sram_pins] - $target) }]
+        if { $best eq "" || $error < $best_error - 0.5 } {
+          set best [list $net $driver $drive $gate_cell]
+          set best_error $error
+        }
+      }
+    }
+    replace_cell $feed_name $feed_cell
+  }
+  lassign $best net driver drive gate_cell
+  foreach gate $port_gates {
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $net
+    replace_cell [$gate getName] $gate_cell
+  }
+  replace_cell $driver $drive
+  if { $net eq $feed_net } {
+    odb::dbInst_destroy [$block findInst $port_feed]
+    odb::dbNet_destroy $port_net
+  }
+  estimate_parasitics -placement
+  puts [format "post-CTS: port gates %s on %s (%s), SRAM clock pins %.1f late against the region's flops at %.1f" \
+    $gate_cell [$net getName] $drive [iqc_mean_late $sram_pins] [iqc_mean_late $region_flops]]
+}
+
 detailed_placement
 foreach leaf $leaf_gates {
   $leaf setPlacementStatus FIRM
+}
+foreach inst [$block getInsts] {
+  if { [string match clk_leaf_* [$inst getName]] } {
+    $inst setPlacementStatus FIRM
+  }
 }
 unset_case_analysis [get_ports scan_mode]
 
