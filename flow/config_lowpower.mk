@@ -3,6 +3,10 @@
 
 include $(dir $(lastword $(MAKEFILE_LIST)))config_compact.mk
 
+# Scan chains are stitched clock gate by clock gate, so that few scan links
+# join two clock trees and need hold buffers.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch_lowpower.tcl
+
 # Clock tree
 # The port gates stand beside their SRAMs and the held result's gate among
 # its flops. The tree builder builds the despread tree without them, and the
