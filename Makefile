@@ -492,7 +492,22 @@ doc/layout_stall.png: $(STALL_PICTURE_RESULTS)/6_final.odb eco_stall/mapping.txt
 	$(PYTHON) scripts/layout_picture.py $(STALL_PICTURE_DIR)/shapes.txt $@ --width $(COMPACT_PICTURE_WIDTH) \
 	    --marked-label "spare cells used by the ECO"
 
-picture: doc/layout.png doc/layout_1250.png doc/layout_compact.png doc/layout_stall.png
+# Release 4.0's final layout, with its leaf clock gates and their feed buffers
+# marked
+LOWPOWER_PICTURE_DIR := $(BUILD)/picture-lowpower
+LOWPOWER_PICTURE_RESULTS := $(abspath $(FLOW_WORK))/results/asap7/$(TOP)/lowpower
+doc/layout_lowpower.png: $(LOWPOWER_PICTURE_RESULTS)/6_final.odb scripts/layout_picture.tcl scripts/layout_picture.py scripts/common.tcl
+	@mkdir -p $(LOWPOWER_PICTURE_DIR)
+	$(call def_components,$(LOWPOWER_PICTURE_RESULTS)/6_final.def) \
+	    | { grep -E '^(u_despread\.u_(acc_[a-z0-9]+\.u_(read|write)|held)_gate\.u_icg|clk_leaf_)' || true; } \
+	    > $(LOWPOWER_PICTURE_DIR)/marked.txt
+	PICTURE_ODB=$< PICTURE_SHAPES=$(LOWPOWER_PICTURE_DIR)/shapes.txt PICTURE_MARKED=$(LOWPOWER_PICTURE_DIR)/marked.txt \
+	    $(call pnr_script,scripts/layout_picture.tcl,$(LOWPOWER_PICTURE_DIR)/shapes.log)
+	grep '^picture: ' $(LOWPOWER_PICTURE_DIR)/shapes.log
+	$(PYTHON) scripts/layout_picture.py $(LOWPOWER_PICTURE_DIR)/shapes.txt $@ --width $(COMPACT_PICTURE_WIDTH) \
+	    --marked-label "leaf clock gates and their feeds"
+
+picture: doc/layout.png doc/layout_1250.png doc/layout_compact.png doc/layout_stall.png doc/layout_lowpower.png
 
 # Own checks of the final layout
 
