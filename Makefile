@@ -1184,6 +1184,7 @@ RELEASE_FILES += 1.1:$(BUILD)/clip/synth/$(TOP).v:$(RELEASE_RESULTS)/clip/6_fina
 RELEASE_FILES += 2.0:$(BUILD)/g1250/synth/$(TOP).v:$(RELEASE_RESULTS)/g1250/6_final.def
 RELEASE_FILES += 3.0:$(BUILD)/clip/synth/$(TOP).v:$(RELEASE_RESULTS)/compact/6_final.def
 RELEASE_FILES += 3.1:$(BUILD)/stall/synth/$(TOP).v:$(RELEASE_RESULTS)/stall/6_final.def
+RELEASE_FILES += 4.0:$(BUILD)/lowpower/synth/$(TOP).v:$(RELEASE_RESULTS)/lowpower/6_final.def
 
 # The files are read below HASH_ROOT, which the damaged cases point elsewhere.
 HASH_ROOT ?= .
