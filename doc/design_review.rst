@@ -521,7 +521,7 @@ in the plan before the RTL was written.
        fail on a changed byte and on a missing file
    * - P3
      - The clock check follows a clock gate only when its name starts with
-       u_gate_, so the SRAM pins behind port gates would drop out of the
+       ``u_gate_``, so the SRAM pins behind port gates would drop out of the
        walk, and a pin at 370 ps would pass.
      - low
      - The walk follows every clock gate, reports the leaf gates with their
