@@ -245,7 +245,7 @@ check-placement: $(PLACED_ODB)
 	tail -1 $(GRADE_BUILD)/check_placement.log
 
 # Each case must make the check fail with its own message.
-PLACEMENT_CASES := unmatched_constraint unconstrained_endpoint overlapping_macro open_supply
+PLACEMENT_CASES := unmatched_constraint unconstrained_endpoint overlapping_macro open_supply tied_register_clock
 test-check-placement: $(PLACED_ODB)
 	@for case in $(PLACEMENT_CASES); do \
 	    sdc=$(FLOW_SDC); damage=; \

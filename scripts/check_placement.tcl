@@ -42,6 +42,22 @@ foreach query $unmatched {
 # check_setup also lists ends whose only bound is a set_max_delay with no hold check, so keep those without a setup slack.
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
+# A spare flop's clock pin is tied low by its group's tie cell, so it has no
+# clock by design, and the spare check judges those ties. Any other flop
+# without a clock fails here, tied or not.
+proc tied_pin {pin} {
+    set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return 0
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver getIoType] eq "OUTPUT" && [string match "TIE*" [[[$driver getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+set tied 0
 with_output_to_variable listing { check_setup -verbose -unconstrained_endpoints -no_clock }
 foreach line [split $listing "\n"] {
     set name [string trim $line]
@@ -53,8 +69,15 @@ foreach line [split $listing "\n"] {
     if {![llength $pin]} {
         fail "unconstrained endpoint that the check cannot look up: $name"
     } elseif {[get_property $pin slack_max] eq "INF"} {
-        fail "unconstrained endpoint: $name"
+        if {[string match "spare_*" $name] && [tied_pin $pin]} {
+            incr tied
+        } else {
+            fail "unconstrained endpoint: $name"
+        }
     }
+}
+if {$tied > 0} {
+    puts "placement check: $tied clock pins tied to a constant, taken as spare cells"
 }
 
 # Macros
