@@ -12,7 +12,7 @@ stage after it were up to date)::
   make lowpower-sources
   signoff run signoff/ceibo_iqc_lowpower.toml --out build/signoff/ceibo_iqc_lowpower -j 6 --record
 
-The flow took 6 min 53 s and the sign-off 1,372 s. It ended::
+The flow took 2 min 9 s and the sign-off 1,372 s. It ended::
 
   SIGNOFF PASS ceibo_iqc_lowpower: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
