@@ -48,6 +48,9 @@ run    commit              stage reached        WNS (ps)  TNS (ps)  hold (ps)  o
 029    a19805f             hand-off 3.1, PASS   n/a       n/a       n/a        n/a       n/a    n/a       n/a
 030a   a19805f             stopped, 2 PASS      n/a       n/a       n/a        n/a       n/a    n/a       n/a
 030    33e47d3             5 sign-offs, PASS    +52.4 f   0         +6.5 f     n/a       0      8,184 f   56,243 f
+031    3d500b7             full sign-off        +56.8     0         +8.8       1         0      8,639     59,586
+032    deef712, ec15a79    GDS, clock only      n/a       n/a       n/a        n/a       0 b    n/a       n/a
+033    c1f5f9f, 607ea28    full sign-off, PASS  +42.4     0         +9.9       4         0      8,537     57,735
 =====  ==================  ===================  ========  ========  =========  ========  =====  ========  ======
 
 a. The global router's own estimate. The run stopped before extraction.
@@ -150,3 +153,13 @@ each, every own check passing, and every DEF that of runs 011, 014, 018,
 build. A first clean run at a19805f was stopped after releases 1.0 and 1.1
 had passed, because the checks changed; its row is 030a, and its record is
 part of run 030's.
+
+Runs 031 to 033 are release 4.0, the low-power release. Run 031 built its
+first layout and signed it off with every check passing but the record, at
+42.942 mW, with the held result's flops late and more hold buffers than
+release 3.1 (``031_lowpower_first.rst``). Run 032 moved the leaf gates to
+their arrivals in two steps, judged by the project's clock check alone
+(``032_lowpower_clock.rst``). Run 033 added the scan chains stitched gate by
+gate and signed release 4.0 off with its record row, at 43.103 mW
+(``033_lowpower_signoff.rst``). The global router ended both with
+overflow on M6 alone (1 and 4 gcell edges), which detailed routing cleared.
