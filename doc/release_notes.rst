@@ -198,6 +198,45 @@ what the neighbours see change: one STATUS bit and its clear, one more pin
 in tap_ready's cone, and two flops more in scan chain 2, with the pins, LEF,
 port budgets and clock targets as in release 3.0.
 
+Release 4.0, the low-power release
+----------------------------------
+
+Release 4.0 (``ceibo_iqc_lowpower``) is release 3.1's function implemented
+anew in release 3.0's outline, pins and floorplan, with the power at the
+workload cut from 53.238 mW to 43.103 mW against a goal of 45.5 mW. Its
+RTL patch (``lowpower/rtl.patch``) goes on top of release 3.1's patches in a
+copy of the sources under build/lowpower. It gives each accumulator SRAM
+port a clock gate enabled by the port's registered enable, and adds two
+chips per despread pass, the even chip's result held behind a leaf gate of
+its own, which halves the accumulator SRAM accesses. Its bench patch
+(``lowpower/tb.patch``) changes only the gating checker and the probe, and
+the sign-off's bench, model and cases are release 3.1's. The specification's
+section Low-power release (release 4.0) gives the census, the design and the
+table against release 3.1, and the design review findings P1 to P9.
+
+Its layout (``make GRADE=lowpower``, ``flow/config_lowpower.mk``) takes
+release 3.0's floorplan, strips, spare groups, pin step and grid, with three
+hooks of its own:
+
+* after the tree builder, the eleven leaf gates move up to the despread
+  gate: the port gates beside their SRAMs through a feed buffer, at drives
+  that put the SRAM clock pins ahead of the region's mean as in release 3.1,
+  and the held result's gate beside the despread gate on a stub
+  (``flow/post_cts_lowpower.tcl``, run 032);
+* the scan chains are stitched gate by gate, which takes the hold buffers on
+  scan inputs from 1,597 in release 3.1 to 177 (``flow/scan_stitch_lowpower.tcl``);
+* an SRAM pin still marked after routing has its one cell moved level with
+  the pin (``flow/route_markers_lowpower.tcl``).
+
+Its sign-off configuration (``signoff/ceibo_iqc_lowpower.toml``) includes
+the locked limits and keeps release 3.0's ports, pins, pin order and
+outline. Release 4.0 was signed off by run 033 (SIGNOFF PASS, 29 passed, with
+its record row), with every own check passing on its layout. The project's
+clock check now follows every clock gate and judges the sinks behind leaf
+gates, with four damaged layouts of its own (``make
+test-own-checks-lowpower``), and the probe runs on release 4.0's RTL and six
+damaged copies (``make test-lowpower-probe``).
+
 Clean rebuilds
 --------------
 
@@ -255,47 +294,58 @@ byte run 024's (``runs/025_four_layouts.rst``).
 CI and sign-off
 ---------------
 
-``make ci`` runs release 1.0's testbench with its gating probe on the RTL
-and on four damaged copies (``make test-gating``), then synthesis, the
-layout flow through detailed placement with its floorplan, placement and
-scan checks and their bad cases, equivalence of the placed netlist with the
-RTL, the scan shift simulation through every chain and the bad cases of the
-four-state reset run. For release 1.1 it checks both sets of bench cases,
-runs the gating probe on the patched RTL and its four damaged copies
-(``make test-gating-clip``), and proves the patched synthesis equal to the
-patched RTL. For the 1.25 GHz grade it runs the bench through the sign-off
-command at 799 ps and the grade's synthesis and placement with equivalence
-of the placed netlist. For the compact derivative, whose synthesis and bench
-are release 1.1's and run already, it runs the layout through detailed
-placement with the spare cells, the floorplan check, the pin order against
-release 1.1 with its six damaged copies, and equivalence of the placed
-netlist. For release 3.1 it runs the patched bench, coverage and mutants
-through the sign-off command (``make signoff-ci-stall``), checks the bench
-cases against their generator and model (``make check-cases-stall``), and
-proves the resynthesized patched RTL equal to the patched RTL (``make
-stall-synth stall-equivalence-synth``).
+``make ci`` makes the patched copies of releases 1.1, 2.0, 3.1 and 4.0
+first, then runs the rest in three lanes side by side, each lane's steps one
+after another with a log of its own under build/ci:
 
-``make signoff`` builds every stage from a clean checkout to GDS: release
-1.0 with its own ECO stage, then release 1.1's patched synthesis and ECO on
-release 1.0's final database, then the 1.25 GHz grade, then the compact
-derivative, and last release 3.1's metal-only ECO on the derivative's final
-database. It runs the sign-off command in full on all five and the
-project's own checks on all five layouts, with the grade's pin order
-compared with release 1.1's position for position, and the derivative's and
-release 3.1's edge by edge in order, after checking that the derivative's
-committed excerpt of release 1.1's pins (``flow/reference_pins_compact.def``)
-matches the rebuilt layout. The spare check runs on both compact layouts,
-on release 3.1's with its mapping and release 3.0's connections, each with
-its damaged layouts. It also runs release 1.0's bench, coverage and mutants
-through the sign-off command, its early sign-off on the placed DEF and its
-four-state reset run, on the same sources or on the final layout; release
-1.1's clip probe with its damaged copy (``make test-clip-probe``); release
-3.1's stall probe with its seven damaged copies (``make test-stall-probe``)
-and the gating probe's four damaged copies on its patched RTL (``make
-test-gating-stall``); and the grade's coverage and mutants, its alignment
-test at 800 and 799 ps (``make test-g1250-alignment``) and its four
-gate-only damaged copies at 799 ps (``make test-gating-g1250``), whose RTL
-is release 1.1's and whose copies CI runs on release 1.1's sources.
+* the benches of releases 1.0 to 3.1: release 1.0's and 1.1's benches with
+  the gating probe on the RTL and on four damaged copies (``make
+  test-gating``, ``make test-gating-clip``), the grade's bench through the
+  sign-off command at 799 ps, release 3.1's bench, coverage and mutants
+  through the sign-off command, and both sets of bench cases against their
+  generator and model;
+* release 4.0's bench, coverage and mutants through the sign-off command,
+  its probe on the RTL and six damaged copies (``make test-lowpower-probe``)
+  and the four regional gating copies on its RTL (``make
+  test-gating-lowpower``);
+* every release's synthesis, each netlist against its hash in
+  ``signoff/release_hashes.txt`` with a changed and a missing netlist that
+  must fail (``make check-netlist-hashes test-netlist-hashes``), the proofs
+  of releases 1.1, 3.1 and 4.0's patched synthesis against their patched
+  RTL, the bad cases of the four-state reset run, and release 4.0's layout
+  through detailed placement with the placement and floorplan checks and
+  their bad cases, equivalence of the placed netlist, the scan shift through
+  every chain and its bad cases, and the pin order against release 1.1.
+
+The layouts of releases 1.0 to 3.1 left CI with release 4.0. Their layout
+inputs are locked, their synthesis runs in CI against a committed hash, and
+``make signoff`` compares each final DEF with its committed hash (``make
+check-def-hashes test-release-hashes``), so a change of the Makefile, the
+tool include, design.json or the patched-copy script that moves an earlier
+release is seen either way.
+
+``make signoff`` builds every layout from a clean checkout to GDS first, one
+after another: release 1.0 with its own ECO stage, release 1.1's ECO on
+release 1.0's final database, the 1.25 GHz grade, the compact derivative,
+release 3.1's metal-only ECO on the derivative's final database, and release
+4.0. The sign-offs then run in two streams side by side, releases 1.0, 1.1
+and 2.0 in one and releases 3.0, 3.1 and 4.0 in the other, each with a log
+under build/signoff/streams. Each runs the sign-off command in full and the
+project's own checks on its layout, with the grade's pin order compared with
+release 1.1's position for position, the derivative's, release 3.1's and
+release 4.0's edge by edge in order, and release 4.0's with release 3.0's
+position for position, after checking that the derivative's committed
+excerpt of release 1.1's pins (``flow/reference_pins_compact.def``) matches
+the rebuilt layout. The spare check runs on the three compact layouts with
+its damaged layouts, on release 3.1's with its mapping and release 3.0's
+connections. It also runs release 1.0's bench, coverage and mutants through
+the sign-off command, its early sign-off on the placed DEF and its
+four-state reset run; release 1.1's clip probe (``make test-clip-probe``);
+release 3.1's stall probe with its seven damaged copies and the gating
+probe's four damaged copies on its patched RTL; the grade's coverage and
+mutants, its alignment test at 800 and 799 ps and its four gate-only damaged
+copies at 799 ps; and release 4.0's leaf gate cases, probe and gating
+copies. Last it compares every release's final DEF with its hash.
 
 These tests left CI for its time, which aims at about 20 minutes on a clean
 clone. Release 1.0's bench, coverage and mutants, its early sign-off and its
@@ -389,6 +439,34 @@ corner (``make handoff RELEASE=3.0`` at 0a99e27), so the row is closed. Shift
 at FF keeps 0.12 ps of the 1 ps tolerance, because the router's copy of the
 sign-off's procedure picks its reference register a fraction of a
 picosecond apart.
+
+Release 4.0:
+
+* Its hold buffers are 3,625 against release 3.1's 4,643, but they draw
+  0.885 mW against 0.730 mW. The pass-through stage 1 row carries 1,706 of
+  them, mostly BUFx4 and BUFx2 (748 uW), where release 3.1's 1,510 were
+  mostly HB2xp67 (386 uW), because the whole tree is about 20 ps later and
+  the stage-1 flops' late arrival grows against the pt_in_* reference. A
+  stage-1 branch of its own was estimated to remove about 1,000 of them and
+  was not built (run 033).
+* Its tree is about 20 ps later than release 3.1's (latest sink 336.3 ps at
+  SS, 13.7 ps under the 350 ps limit, skew 69.3 ps), because the despread
+  region carries the leaf gates' feed and the held gate's stub on its gate's
+  output and the balance brings the other regions to it.
+* tap_ready's worst path keeps 42.4 ps at SS, 10 ps less than release 3.1's,
+  and is release 4.0's worst setup path.
+* Its despread gate is open in 32.8% of the workload's cycles, not the 24.6%
+  estimated, since the chip-end window after every even chip still opens it
+  for about 50 cycles for the held load.
+* Mutant 106 of its draw (``u_ingress.fifo_empty`` stuck at 0 in the sample
+  multiplexer's condition) was proved equivalent in release 3.1's draw on the
+  same source, and here its proof did not finish, so it counts as a survivor.
+  The other four survivors only open a regional gate, which ``make
+  test-gating-lowpower`` covers.
+* The probe's copies were built in groups to share the machine. Three of
+  them were last run on an earlier version of the bench patch that reported
+  only the first cycle's mismatches; ``make signoff`` runs all six on the
+  committed patch.
 
 Release 3.1:
 
