@@ -1386,6 +1386,11 @@ HANDOFF_LIMITS := signoff/$(TOP)_lowpower.limits.toml
 HANDOFF_DIR := $(BUILD)/handoff-lowpower
 HANDOFF_DESIGN := $(TOP)_compact
 HANDOFF_SDC_CORNERS := SS TT FF
+# The SDCs are resolved in OpenROAD, the sign-off's own timer. The router's
+# timer puts every func-mode core_clk arrival 0.2 to 0.4 ps earlier, from the
+# slew it gives the clock mux output, and at SS took another register as
+# nearest the mean, whose budgets came out 1.49 ps off the sign-off's.
+HANDOFF_SDC_TIMER := openroad
 else
 $(error RELEASE must be 1.0, 1.1, 2.0, 3.0, 3.1 or 4.0, not $(RELEASE))
 endif
@@ -1434,6 +1439,19 @@ HANDOFF_MACRO_LIBS := $(if $(HANDOFF_MACRO_DIR),$(patsubst $(KIT_LIB)/%,$(HANDOF
 HANDOFF_ENV = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_SDC_NAME=$(HANDOFF_SDC_NAME) \
 	HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_SIGNOFF_PROCS=$(HANDOFF_SIGNOFF_PROCS) FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) \
 	HANDOFF_MACRO_LIBS=$(HANDOFF_MACRO_DIR)
+
+# The SDC steps run in the router, or in OpenROAD (HANDOFF_SDC_TIMER=openroad)
+# on the DEF with the sign-off's copies of the SEQ libraries, as the sign-off
+# times the layout. OpenROAD knows the SRAMs as macros from their LEF.
+HANDOFF_SDC_TIMER ?= router
+ifeq ($(HANDOFF_SDC_TIMER),openroad)
+HANDOFF_SDC_INPUTS = $(HANDOFF_DEF) $(HANDOFF_GATE_SEQ)
+handoff_sdc_session = HANDOFF_MACRO_LIBS= HANDOFF_GATE_LIBS=$(HANDOFF_WORK)/liberty HANDOFF_DEF=$(HANDOFF_DEF) \
+	$(OPENROAD) -exit -no_splash scripts/handoff_views.tcl > $(1) 2>&1 || { tail -20 $(1); exit 1; }
+else
+HANDOFF_SDC_INPUTS = $(HANDOFF_MACRO_LIBS)
+handoff_sdc_session = $(call pnr_script,scripts/handoff_views.tcl,$(1))
+endif
 
 # Checks of the delivered SDCs and Liberty views, in sta and openroad, which
 # time the kit's clock gates with the sign-off's copies of its SEQ libraries
@@ -1490,16 +1508,16 @@ $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_DIR)/$(TOP
 # procedures and the delivered one alone, with the same corners, and the
 # delivered one must set exactly what the other sets.
 $(HANDOFF_SDC_PREFIX).%.sdc: $(HANDOFF_ODB) $(HANDOFF_SPEFS) $(HANDOFF_CONSTRAINTS) $(HANDOFF_SIGNOFF_PROCS) $(HANDOFF_SCRIPTS) \
-	    $(HANDOFF_MACRO_LIBS)
+	    $(HANDOFF_SDC_INPUTS)
 	@mkdir -p $(HANDOFF_WORK)
 	$(HANDOFF_ENV) HANDOFF_CORNERS="$(call handoff_sdc_corners,$*)" HANDOFF_STEP=constraints HANDOFF_MODE=$(basename $*) \
-	    HANDOFF_SDC_FILE=$@ $(call pnr_script,scripts/handoff_views.tcl,$(HANDOFF_WORK)/constraints_$*.log)
+	    HANDOFF_SDC_FILE=$@ $(call handoff_sdc_session,$(HANDOFF_WORK)/constraints_$*.log)
 	$(HANDOFF_ENV) HANDOFF_CORNERS="$(call handoff_sdc_corners,$*)" HANDOFF_STEP=constraints-state HANDOFF_MODE=$(basename $*) \
 	    HANDOFF_SDC_FILE=$@ HANDOFF_SDC_FROM=original \
-	    $(call pnr_script,scripts/handoff_views.tcl,$(HANDOFF_WORK)/constraints_$*_original.log)
+	    $(call handoff_sdc_session,$(HANDOFF_WORK)/constraints_$*_original.log)
 	$(HANDOFF_ENV) HANDOFF_CORNERS="$(call handoff_sdc_corners,$*)" HANDOFF_STEP=constraints-state HANDOFF_MODE=$(basename $*) \
 	    HANDOFF_SDC_FILE=$@ HANDOFF_SDC_FROM=delivered \
-	    $(call pnr_script,scripts/handoff_views.tcl,$(HANDOFF_WORK)/constraints_$*_delivered.log)
+	    $(call handoff_sdc_session,$(HANDOFF_WORK)/constraints_$*_delivered.log)
 	grep -h '^handoff: $* ' $(HANDOFF_WORK)/constraints_$*.log $(HANDOFF_WORK)/constraints_$*_delivered.log
 
 # The SDC of each corner's Liberty view: that corner's delivered functional

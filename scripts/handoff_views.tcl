@@ -90,8 +90,26 @@ proc write_layout_views { odb out top } {
 
 # A corner's libraries, with the SRAMs' views taken from HANDOFF_MACRO_LIBS
 # where it is set (handoff_macro_libs.py), so that the sign-off's procedures
-# leave the SRAMs out of the clock sinks here too
+# leave the SRAMs out of the clock sinks here too. In OpenROAD the SEQ
+# libraries are the sign-off's copies from HANDOFF_GATE_LIBS instead
+# (handoff_gate_libs.py).
 proc session_libraries { corner } {
+  if { [info exists ::env(HANDOFF_GATE_LIBS)] && $::env(HANDOFF_GATE_LIBS) ne "" } {
+    set libraries {}
+    set copies 0
+    foreach library [corner_libraries $corner] {
+      set copy [file join $::env(HANDOFF_GATE_LIBS) [file tail $library]]
+      if { [file exists $copy] } {
+        set library $copy
+        incr copies
+      }
+      lappend libraries $library
+    }
+    if { $copies != 3 } {
+      error "found $copies of the three SEQ libraries of $corner in $::env(HANDOFF_GATE_LIBS)"
+    }
+    return $libraries
+  }
   if { ![info exists ::env(HANDOFF_MACRO_LIBS)] || $::env(HANDOFF_MACRO_LIBS) eq "" } {
     return [corner_libraries $corner]
   }
@@ -111,6 +129,22 @@ proc session_libraries { corner } {
   return $libraries
 }
 
+# The final layout, from the odb, or from the DEF (HANDOFF_DEF) with the kit's
+# LEF in OpenROAD, which cannot read the router's odb. Gives the file read.
+proc read_layout { odb } {
+  if { ![info exists ::env(HANDOFF_DEF)] || $::env(HANDOFF_DEF) eq "" } {
+    read_db $odb
+    return $odb
+  }
+  set lef_dir [required_env FLOW_HOME]/platforms/asap7/lef
+  foreach lef { asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef
+    asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef fakeregfile_64x64.lef fakeram_256x128.lef } {
+    read_lef $lef_dir/$lef
+  }
+  read_def $::env(HANDOFF_DEF)
+  return $::env(HANDOFF_DEF)
+}
+
 # The final layout with the libraries and the written SPEF of the given corners
 proc load_corners { odb out top corners } {
   set several [expr { [llength $corners] > 1 }]
@@ -126,7 +160,7 @@ proc load_corners { odb out top corners } {
       }
     }
   }
-  read_db $odb
+  set layout [read_layout $odb]
   foreach corner $corners {
     set spef $out/${top}_$corner.spef
     if { ![file readable $spef] } {
@@ -138,6 +172,7 @@ proc load_corners { odb out top corners } {
       read_spef $spef
     }
   }
+  return $layout
 }
 
 # The SDC commands, and the object queries, that a command may use and still be
@@ -239,9 +274,13 @@ proc ::handoff::wrap_sdc_commands { } {
     }
     set origin [namespace origin ::$name]
     if { $origin ne "::$name" } {
-      # An imported command: the wrapper takes its place, and the original stays
+      # An imported command: the original is wrapped under its own name too,
+      # since OpenSTA's copy of the sign-off's procedures calls
+      # sta::set_propagated_clock, and it is kept in its namespace
       rename ::$name ""
-      set real $origin
+      set real [namespace qualifiers $origin]::handoff_real_$name
+      rename $origin $real
+      proc $origin { args } [format { ::handoff::called %s %s $args } [list $name] [list $real]]
     } else {
       set real ::handoff::real_$name
       rename ::$name $real
@@ -257,8 +296,11 @@ proc ::handoff::called { name real arguments } {
   if { $recording && $depth == 0 } {
     lappend calls [list $name $arguments]
   }
+  # OpenSTA's exception commands read each calling frame's text as a list, so
+  # the call is built first and the frame holds no expansion
+  set command [linsert $arguments 0 $real]
   incr depth
-  catch { uplevel 1 [list $real {*}$arguments] } result options
+  catch { uplevel 1 $command } result options
   incr depth -1
   return -options $options $result
 }
@@ -430,7 +472,7 @@ proc sdc_tag { path } {
 }
 
 proc write_constraints { odb out work top mode corners path } {
-  load_corners $odb $out $top $corners
+  set layout [load_corners $odb $out $top $corners]
   set source constraints/[sdc_name $top].$mode.sdc
   set tag [sdc_tag $path]
   set ::clock_tree_built 1
@@ -447,7 +489,7 @@ proc write_constraints { odb out work top mode corners path } {
     set header [list \
       "# $top $mode mode constraints (ps, fF) for the chip, in plain SDC" \
       "# Written by scripts/handoff_views.tcl from $source with the sourced project files in place," \
-      "# on [file normalize $odb] with [join $corners {, }] loaded together." \
+      "# on [file normalize $layout] with [join $corners {, }] loaded together." \
       "# The sign-off's SDC gets its port budgets from procedures that measure the clock tree." \
       "# Here each command that called one is written out, after a comment that quotes it, as the" \
       "# commands that it made on this layout: the clocks propagated, and each budget counted from" \
@@ -457,7 +499,7 @@ proc write_constraints { odb out work top mode corners path } {
     set header [list \
       "# $top $mode mode constraints (ps, fF) at corner $corners, for the chip in plain SDC" \
       "# Written by scripts/handoff_views.tcl from $source with the sourced project files in place," \
-      "# on [file normalize $odb] with $corners alone loaded, as the sign-off times each corner." \
+      "# on [file normalize $layout] with $corners alone loaded, as the sign-off times each corner." \
       "# Time the block at $corners with this file only, since every corner has an SDC of its own." \
       "# The sign-off's SDC gets its port budgets from procedures that measure the clock tree." \
       "# Here each command that called one is written out, after a comment that quotes it, as the" \
