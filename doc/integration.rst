@@ -25,8 +25,9 @@ The GDS and the chain list are copied from the same layout run, and the SPEF
 from the sign-off run of that layout, so all of them describe one layout.
 Release 1.0 is the default, ``make handoff RELEASE=1.1`` writes release
 1.1, the clip ECO, ``make handoff RELEASE=2.0`` the 1.25 GHz grade,
-``make handoff RELEASE=3.0`` the compact derivative and ``make handoff
-RELEASE=3.1`` its metal-only change:
+``make handoff RELEASE=3.0`` the compact derivative, ``make handoff
+RELEASE=3.1`` its metal-only change and ``make handoff RELEASE=4.0`` the
+low-power release:
 
 =======  ==============================================  =========================================  =========================
 release  layout (in build/flow/results/asap7/ceibo_iqc)  sign-off run                               views
@@ -36,6 +37,7 @@ release  layout (in build/flow/results/asap7/ceibo_iqc)  sign-off run           
 2.0      ``g1250/``                                      ``build/signoff/ceibo_iqc_1250``           ``build/handoff-1250``
 3.0      ``compact/``                                    ``build/signoff/ceibo_iqc_compact``        ``build/handoff-compact``
 3.1      ``stall/``                                      ``build/signoff/ceibo_iqc_compact-stall``  ``build/handoff-stall``
+4.0      ``lowpower/``                                   ``build/signoff/ceibo_iqc_lowpower``       ``build/handoff-lowpower``
 =======  ==============================================  =========================================  =========================
 
 ===============================  ============================================================
@@ -165,6 +167,17 @@ func   0.62 (pt_out_data[503],      0.84 (tap_valid, hold)    0.26 (pt_out_data[
 shift  0.00                         0.41 (pt_out_valid,       0.05 (lb_data[35], setup)
                                     setup)
 =====  ===========================  ========================  ===========================
+
+Release 4.0's SDCs are resolved in OpenROAD, the sign-off's own timer, on
+the final DEF with the sign-off's copies of the SEQ libraries, and not in the
+router. The router's timer puts every core_clk arrival 0.2 to 0.4 ps earlier
+in func mode, from the slew it gives the clock multiplexer's output, and at
+SS it took as nearest the mean a register whose budgets came out 1.49 ps off
+the sign-off's. Resolved in OpenROAD, every budget counts from the
+sign-off's own register at every corner, and ``make handoff RELEASE=4.0``
+(in the build of run 033) gave 0.00 ps as the largest difference at any port
+in both modes and at all three corners. Releases 1.0 to 3.1 keep the
+router's resolution, so that their views stay as they were delivered.
 
 ``make test-handoff-sdc`` edits copies of a delivered SDC with the cases in
 ``tests/cases/handoff/``, and the comparison must fail on each: a budget line
@@ -554,3 +567,35 @@ differ from release 3.0's only in the reference registers that the
 procedures take (see above). On the arcs that the view check times, the
 Liberty views differ from release 3.0's by at most 0.07 ps (tap_ready setup
 at SS and TT).
+
+Low-power release
+-----------------
+
+Release 4.0, ``ceibo_iqc_lowpower``, is a drop-in for releases 3.0 and 3.1:
+release 3.1's function, registers and frame timing at 43.1 mW at the
+workload instead of 53.2 mW (TT, with the SRAMs' stated power, run 033).
+Inside, each accumulator SRAM port has its own clock gate and the despread
+engine adds two chips per pass, which nothing at the ports shows. What the
+neighbours see:
+
+* The same views, under the same names: the LEF and ``pin_order.csv`` are
+  byte for byte release 3.1's, so the outline, pins and their order, edges,
+  layers and shapes are unchanged, and the SDCs (``ceibo_iqc_compact.*``)
+  carry the same clocks, budgets, case analysis, derates, loads and
+  exceptions. They differ from release 3.1's only in the reference register
+  that each budget counts from and in the layout named in their header.
+* The clock reaches the block's registers about 20 ps later than in release
+  3.1 (mean late arrival 325.6 ps at SS on the project's clock check, against
+  304.5 ps), with every target of the clocks section still met: the
+  pass-through flops at 279.2 to 328.4 ps at SS, the port registers within
+  5.6 ps of the mean, and the latest sink at 336.3 ps. Since every budget
+  counts from that mean, the ports' budgets hold as before.
+* The Liberty views' arcs move with the clock. With a budget of 0 ps at the
+  port, pt_out_data[0]'s setup slack at SS is 388.9 ps against release 3.1's
+  415.8 ps, and tap_ready's setup 936.4 ps against 919.4 ps. The views agree
+  with flat timing within 0.78 ps at SS, 0.40 ps at TT and 0.31 ps at FF.
+* The scan chains keep their ports and count, but their order and lengths
+  change: the 14 core_clk chains hold 645 or 646 flops each (release 3.1:
+  611 to 613), with the 468 flops of the held result, and lb_clk's and
+  ring_clk's chains keep 457 and 96. The release's ``ceibo_iqc.chains.txt``
+  gives them.
