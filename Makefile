@@ -1285,12 +1285,15 @@ lowpower-pin-order:
 # synthesis runs here against its committed netlist hash. The patched copies
 # are made first, and the rest runs in three lanes side by side, each lane's
 # steps one after another with a log of its own: the benches of releases 1.0
-# to 3.1, release 4.0's bench, probe and gating copies, and the syntheses,
-# proofs and release 4.0's layout steps.
+# to 3.1, release 4.0's probe with its damaged copies, and release 4.0's
+# bench with the syntheses, proofs and release 4.0's layout steps. Release
+# 4.0's four gate-only copies (make test-gating-lowpower, 1,004 s beside make
+# signoff) run in make signoff, as the grade's do, since CI runs the same
+# four copies on releases 1.0 and 1.1.
 CI_FIRST := check-tools clip-sources g1250-sources stall-sources lowpower-sources
 CI_LANE_1 := test-gating test-gating-clip g1250-signoff-ci signoff-ci-stall check-cases check-cases-stall
-CI_LANE_2 := signoff-ci-lowpower test-lowpower-probe test-gating-lowpower
-CI_LANE_3 := synth clip-synth g1250-synth stall-synth lowpower-synth check-netlist-hashes test-netlist-hashes \
+CI_LANE_2 := test-lowpower-probe
+CI_LANE_3 := signoff-ci-lowpower synth clip-synth g1250-synth stall-synth lowpower-synth check-netlist-hashes test-netlist-hashes \
 	clip-equivalence-synth stall-equivalence-synth lowpower-equivalence-synth test-xcheck \
 	$(LOWPOWER_LAYOUT_CI_STEPS) lowpower-pin-order
 CI_STEPS := $(CI_FIRST) $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)

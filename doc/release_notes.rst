@@ -304,11 +304,10 @@ after another with a log of its own under build/ci:
   sign-off command at 799 ps, release 3.1's bench, coverage and mutants
   through the sign-off command, and both sets of bench cases against their
   generator and model;
+* release 4.0's probe on the RTL and six damaged copies (``make
+  test-lowpower-probe``);
 * release 4.0's bench, coverage and mutants through the sign-off command,
-  its probe on the RTL and six damaged copies (``make test-lowpower-probe``)
-  and the four regional gating copies on its RTL (``make
-  test-gating-lowpower``);
-* every release's synthesis, each netlist against its hash in
+  every release's synthesis, each netlist against its hash in
   ``signoff/release_hashes.txt`` with a changed and a missing netlist that
   must fail (``make check-netlist-hashes test-netlist-hashes``), the proofs
   of releases 1.1, 3.1 and 4.0's patched synthesis against their patched
@@ -344,8 +343,10 @@ four-state reset run; release 1.1's clip probe (``make test-clip-probe``);
 release 3.1's stall probe with its seven damaged copies and the gating
 probe's four damaged copies on its patched RTL; the grade's coverage and
 mutants, its alignment test at 800 and 799 ps and its four gate-only damaged
-copies at 799 ps; and release 4.0's leaf gate cases, probe and gating
-copies. Last it compares every release's final DEF with its hash.
+copies at 799 ps; and release 4.0's leaf gate cases, probe and its four
+gate-only damaged copies (``make test-gating-lowpower``, 1,004 s beside
+``make signoff``, which CI runs on releases 1.0 and 1.1's RTL). Last it
+compares every release's final DEF with its hash.
 
 These tests left CI for its time, which aims at about 20 minutes on a clean
 clone. Release 1.0's bench, coverage and mutants, its early sign-off and its
