@@ -51,6 +51,7 @@ run    commit              stage reached        WNS (ps)  TNS (ps)  hold (ps)  o
 031    3d500b7             full sign-off        +56.8     0         +8.8       1         0      8,639     59,586
 032    deef712, ec15a79    GDS, clock only      n/a       n/a       n/a        n/a       0 b    n/a       n/a
 033    c1f5f9f, 607ea28    full sign-off, PASS  +42.4     0         +9.9       4         0      8,537     57,735
+035    45d668b, c4868c2    hand-off 4.0, PASS   n/a       n/a       n/a        n/a       n/a    n/a       n/a
 =====  ==================  ===================  ========  ========  =========  ========  =====  ========  ======
 
 a. The global router's own estimate. The run stopped before extraction.
@@ -163,3 +164,7 @@ their arrivals in two steps, judged by the project's clock check alone
 gate and signed release 4.0 off with its record row, at 43.103 mW
 (``033_lowpower_signoff.rst``). The global router ended both with
 overflow on M6 alone (1 and 4 gcell edges), which detailed routing cleared.
+
+Run 035 wrote release 4.0's hand-off from run 033's sign-off run
+(``035_lowpower_handoff.rst``), after its SDCs moved to the sign-off's own
+timer, with every check passing and release 3.1's hand-off unchanged.
