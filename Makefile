@@ -1434,8 +1434,10 @@ HANDOFF_SCRIPTS := scripts/handoff_views.tcl scripts/common.tcl
 # The router's timer knows the SRAMs as macros only from copies of their views
 # with is_macro_cell set, without which its copy of the sign-off's procedures
 # counts their clock pins as sinks (scripts/handoff_macro_libs.py). The SDCs
-# per corner are resolved with the copies, and the SDCs of releases 1.0 to 2.0
-# as they were delivered, without them.
+# per corner that the router resolves (releases 3.0 and 3.1) are resolved with
+# the copies, and the SDCs of releases 1.0 to 2.0 as they were delivered,
+# without them. OpenROAD, which resolves release 4.0's, knows the SRAMs as
+# macros from their LEF.
 HANDOFF_KIT_MACROS := $(MACRO_LIBS)
 HANDOFF_MACRO_DIR := $(if $(HANDOFF_SDC_CORNERS),$(HANDOFF_WORK)/macros)
 HANDOFF_MACRO_LIBS := $(if $(HANDOFF_MACRO_DIR),$(patsubst $(KIT_LIB)/%,$(HANDOFF_MACRO_DIR)/%,$(HANDOFF_KIT_MACROS)))
