@@ -231,7 +231,10 @@ hooks of its own:
 Its sign-off configuration (``signoff/ceibo_iqc_lowpower.toml``) includes
 the locked limits and keeps release 3.0's ports, pins, pin order and
 outline. Release 4.0 was signed off by run 033 (SIGNOFF PASS, 29 passed, with
-its record row), with every own check passing on its layout. The project's
+its record row), with every own check passing on its layout, and rebuilt
+with the other five from a clean checkout by run 034 (SIGNOFF PASS, 30
+passed with the record check). Its hand-off (``make handoff RELEASE=4.0``,
+run 035) passes every check. The project's
 clock check now follows every clock gate and judges the sinks behind leaf
 gates, with four damaged layouts of its own (``make
 test-own-checks-lowpower``), and the probe runs on release 4.0's RTL and six
@@ -271,6 +274,10 @@ run    commit            result                                      time
                          30, 30 and 30 passed), DEFs as runs 011,    and the hand-offs
                          014, 018, 024 and 026, every own check and
                          damaged case, and every release's hand-off
+034    45d668b           all six layouts, SIGNOFF PASS (29, 30, 30,  8,940 s, with the
+                         30, 30 and 30 passed), every DEF matching   sign-offs in two
+                         its hash (runs 011, 014, 018, 024, 026 and  streams, beside CI
+                         033), every own check and damaged case      and a hand-off
 =====  ================  ==========================================  ==================
 
 In run 016 every own check passed on both layouts and both hand-offs were

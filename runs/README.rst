@@ -51,6 +51,7 @@ run    commit              stage reached        WNS (ps)  TNS (ps)  hold (ps)  o
 031    3d500b7             full sign-off        +56.8     0         +8.8       1         0      8,639     59,586
 032    deef712, ec15a79    GDS, clock only      n/a       n/a       n/a        n/a       0 b    n/a       n/a
 033    c1f5f9f, 607ea28    full sign-off, PASS  +42.4     0         +9.9       4         0      8,537     57,735
+034    45d668b             6 sign-offs, PASS    +42.4 g   0         +9.9 g     4 g       0      8,537 g   57,735 g
 035    45d668b, c4868c2    hand-off 4.0, PASS   n/a       n/a       n/a        n/a       n/a    n/a       n/a
 =====  ==================  ===================  ========  ========  =========  ========  =====  ========  ======
 
@@ -65,6 +66,8 @@ d. The 1.25 GHz grade's figures; releases 1.0 and 1.1 repeat runs 011 and 014.
 e. The compact derivative's figures; releases 1.0, 1.1 and 2.0 repeat runs 011, 014 and 018.
 
 f. Release 3.1's figures; releases 1.0 to 3.0 repeat runs 011, 014, 018 and 024.
+
+g. Release 4.0's figures; releases 1.0 to 3.1 repeat runs 011, 014, 018, 024 and 026.
 
 Runs 022 to 024 are the compact derivative (release 3.0): its first
 placement and global route with four tries at the last overflow
@@ -164,6 +167,11 @@ their arrivals in two steps, judged by the project's clock check alone
 gate and signed release 4.0 off with its record row, at 43.103 mW
 (``033_lowpower_signoff.rst``). The global router ended both with
 overflow on M6 alone (1 and 4 gcell edges), which detailed routing cleared.
+
+Run 034 rebuilt and signed off all six layouts from a clean checkout of
+45d668b with ``make signoff`` (``034_six_layouts.rst``): SIGNOFF PASS for
+each, every own check and damaged case passing, and every DEF matching its
+committed hash, that of runs 011, 014, 018, 024, 026 and 033.
 
 Run 035 wrote release 4.0's hand-off from run 033's sign-off run
 (``035_lowpower_handoff.rst``), after its SDCs moved to the sign-off's own
