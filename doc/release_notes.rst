@@ -378,6 +378,14 @@ af4e27c     1,042 s (17.4 minutes)  26 of 26     beside the derivative's sign-of
                                                  the move
 5e15de5     1,010 s (16.8 minutes)  28 of 28
 27de0fd     940 s (15.7 minutes)    28 of 28
+45d668b     2,279 s (38 minutes)    33 of 34     three lanes, release 4.0's
+                                                 placement check failed on its
+                                                 spare flops; beside make
+                                                 signoff
+7d89951     1,428 s (23.8 minutes)  33 of 33     gate-only copies moved out;
+                                                 beside make signoff
+300b13c     893 s (14.9 minutes)    33 of 33     its first 10 minutes beside the
+                                                 end of make signoff
 ==========  ======================  ===========  ================================
 
 With those three moved, CI passed at f9bd11b in 1,299 s, of which the
@@ -385,7 +393,13 @@ grade's damaged copies took 205 s, so they moved too. The compact
 derivative's four steps took 69 s, and after a42ac98 the grade's alignment
 test (135 s) moved to the grade's part of ``make signoff``. Release 3.1's
 four steps joined CI at 19660e9, with the move of release 1.1's bench run
-and clip probe described above.
+and clip probe described above. With release 4.0, CI runs in three lanes and
+drops the layouts of releases 1.0 to 3.1. At 45d668b release 4.0's probe
+(969 s) and its gate-only copies (1,004 s) ran one after the other in one
+lane beside make signoff, and the placement check failed on release 4.0's
+tied spare flops, which release 3.0's CI had never run the check on. Commit
+6c3c7a1 mends the check, and 7d89951 gives the probe a lane of its own and
+leaves the gate-only copies to make signoff.
 
 Power at the workload
 ---------------------
