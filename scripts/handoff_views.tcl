@@ -88,35 +88,13 @@ proc write_layout_views { odb out top } {
   expect_file $out/$top.pg.v
 }
 
-# A corner's libraries, with the SRAMs' views taken from HANDOFF_MACRO_LIBS
-# where it is set (handoff_macro_libs.py), so that the sign-off's procedures
-# leave the SRAMs out of the clock sinks here too. In OpenROAD the SEQ
-# libraries are the sign-off's copies from HANDOFF_GATE_LIBS instead
-# (handoff_gate_libs.py).
-proc session_libraries { corner } {
-  if { [info exists ::env(HANDOFF_GATE_LIBS)] && $::env(HANDOFF_GATE_LIBS) ne "" } {
-    set libraries {}
-    set copies 0
-    foreach library [corner_libraries $corner] {
-      set copy [file join $::env(HANDOFF_GATE_LIBS) [file tail $library]]
-      if { [file exists $copy] } {
-        set library $copy
-        incr copies
-      }
-      lappend libraries $library
-    }
-    if { $copies != 3 } {
-      error "found $copies of the three SEQ libraries of $corner in $::env(HANDOFF_GATE_LIBS)"
-    }
-    return $libraries
-  }
-  if { ![info exists ::env(HANDOFF_MACRO_LIBS)] || $::env(HANDOFF_MACRO_LIBS) eq "" } {
-    return [corner_libraries $corner]
-  }
+# The corner's libraries, each one that the folder holds a copy of taken from
+# there, which must be exactly three of them
+proc library_copies { corner folder what } {
   set libraries {}
   set copies 0
   foreach library [corner_libraries $corner] {
-    set copy [file join $::env(HANDOFF_MACRO_LIBS) [file tail $library]]
+    set copy [file join $folder [file tail $library]]
     if { [file exists $copy] } {
       set library $copy
       incr copies
@@ -124,9 +102,24 @@ proc session_libraries { corner } {
     lappend libraries $library
   }
   if { $copies != 3 } {
-    error "found $copies of the three SRAM views in $::env(HANDOFF_MACRO_LIBS)"
+    error "found $copies of the three $what in $folder"
   }
   return $libraries
+}
+
+# A corner's libraries, with the SRAMs' views taken from HANDOFF_MACRO_LIBS
+# where it is set (handoff_macro_libs.py), so that the sign-off's procedures
+# leave the SRAMs out of the clock sinks here too. In OpenROAD the SEQ
+# libraries are the sign-off's copies from HANDOFF_GATE_LIBS instead
+# (handoff_gate_libs.py).
+proc session_libraries { corner } {
+  if { [info exists ::env(HANDOFF_GATE_LIBS)] && $::env(HANDOFF_GATE_LIBS) ne "" } {
+    return [library_copies $corner $::env(HANDOFF_GATE_LIBS) "SEQ libraries of $corner"]
+  }
+  if { ![info exists ::env(HANDOFF_MACRO_LIBS)] || $::env(HANDOFF_MACRO_LIBS) eq "" } {
+    return [corner_libraries $corner]
+  }
+  return [library_copies $corner $::env(HANDOFF_MACRO_LIBS) "SRAM views"]
 }
 
 # The final layout, from the odb, or from the DEF (HANDOFF_DEF) with the kit's
