@@ -386,6 +386,7 @@ af4e27c     1,042 s (17.4 minutes)  26 of 26     beside the derivative's sign-of
                                                  beside make signoff
 300b13c     893 s (14.9 minutes)    33 of 33     its first 10 minutes beside the
                                                  end of make signoff
+7866937     802 s (13.4 minutes)    33 of 33     nothing else running
 ==========  ======================  ===========  ================================
 
 With those three moved, CI passed at f9bd11b in 1,299 s, of which the
