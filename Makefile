@@ -134,13 +134,13 @@ COMPACT_FLOW_FILES := flow/%_compact.mk flow/%_compact.tcl flow/%_compact.def fl
 # and so do those of the low-power release alone.
 LOWPOWER_FLOW_FILES := flow/%_lowpower.mk flow/%_lowpower.tcl
 ifeq ($(GRADE),1125)
-FLOW_INPUTS := $(sort $(filter-out flow/eco.tcl flow/eco_clip.tcl flow/%_1250.mk $(COMPACT_FLOW_FILES) $(LOWPOWER_FLOW_FILES),$(shell find flow -type f))) $(CONSTRAINTS) tools/tools.mk
+FLOW_INPUTS := $(sort $(filter-out flow/eco.tcl flow/eco_markers.tcl flow/eco_clip.tcl flow/%_1250.mk $(COMPACT_FLOW_FILES) $(LOWPOWER_FLOW_FILES),$(shell find flow -type f))) $(CONSTRAINTS) tools/tools.mk
 else ifeq ($(GRADE),1250)
-FLOW_INPUTS := $(sort $(filter-out flow/eco.tcl flow/eco_clip.tcl $(COMPACT_FLOW_FILES) $(LOWPOWER_FLOW_FILES),$(shell find flow -type f))) $(CONSTRAINTS) tools/tools.mk
+FLOW_INPUTS := $(sort $(filter-out flow/eco.tcl flow/eco_markers.tcl flow/eco_clip.tcl $(COMPACT_FLOW_FILES) $(LOWPOWER_FLOW_FILES),$(shell find flow -type f))) $(CONSTRAINTS) tools/tools.mk
 else ifeq ($(GRADE),compact)
-FLOW_INPUTS := $(sort $(filter-out flow/eco.tcl flow/eco_clip.tcl flow/%_1250.mk $(LOWPOWER_FLOW_FILES),$(shell find flow -type f))) $(CONSTRAINTS) tools/tools.mk
+FLOW_INPUTS := $(sort $(filter-out flow/eco.tcl flow/eco_markers.tcl flow/eco_clip.tcl flow/%_1250.mk $(LOWPOWER_FLOW_FILES),$(shell find flow -type f))) $(CONSTRAINTS) tools/tools.mk
 else
-FLOW_INPUTS := $(sort $(filter-out flow/eco.tcl flow/eco_clip.tcl flow/%_1250.mk,$(shell find flow -type f))) $(CONSTRAINTS) tools/tools.mk
+FLOW_INPUTS := $(sort $(filter-out flow/eco.tcl flow/eco_markers.tcl flow/eco_clip.tcl flow/%_1250.mk,$(shell find flow -type f))) $(CONSTRAINTS) tools/tools.mk
 endif
 PLACE_STAGE ?= 3_5_place_dp
 FLOORPLAN_ODB := $(FLOW_RESULTS)/2_floorplan.odb
@@ -388,7 +388,7 @@ early: $(PLACED_DEF) $(SYNTH_NETLIST)
 
 CTS_ODB := $(FLOW_RESULTS)/4_cts.odb
 ROUTED_ODB := $(FLOW_RESULTS)/5_route.odb
-ECO_SCRIPT := flow/eco.tcl
+ECO_SCRIPT := flow/eco_markers.tcl
 ECO_ODB := $(FLOW_RESULTS)/6_1_fill.odb
 FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
@@ -416,7 +416,7 @@ ECO_OPTIONS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MA
 	ECO_PASSTHRU_LATE_FLOOR=$(ECO_PASSTHRU_LATE_FLOOR) ECO_PASSTHRU_LATE_CEILING=$(ECO_PASSTHRU_LATE_CEILING)
 
 $(STAMPS)/eco.sha: $(ROUTED_ODB) FORCE
-	$(call content_stamp,$(ECO_SCRIPT) $(CONSTRAINTS),$(ECO_OPTIONS))
+	$(call content_stamp,$(ECO_SCRIPT) flow/eco.tcl $(CONSTRAINTS),$(ECO_OPTIONS))
 
 # The ECO edits the routed database of the frozen flow and writes the one that
 # finishing would otherwise copy unchanged (no metal fill is used).
@@ -631,6 +631,8 @@ test-own-checks: $(FINAL_ODB) $(FINAL_SPEF)
 # Sign-off
 
 SIGNOFF_JOBS ?= 4
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS ?=
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(GRADE_NAME)
 
 # The command judges its own items against signoff/pending. Each of our own
@@ -641,7 +643,7 @@ OWN_SIGNOFF := $(OWN_CHECKS) scan-shift xcheck
 
 # $(call signoff_release,CONFIG,OUT,KEY_PREFIX,MAKE_VARIABLES)
 define signoff_release
-signoff run $(1) --out $(2) -j $(SIGNOFF_JOBS) || status=1; \
+signoff run $(1) $(SIGNOFF_FLAGS) --out $(2) -j $(SIGNOFF_JOBS) || status=1; \
 for check in $(OWN_SIGNOFF); do \
     key=$(3)$$(echo $$check | tr - _); \
     listed=0; grep -q "^$$key[[:space:]]" signoff/pending 2>/dev/null && listed=1; \
