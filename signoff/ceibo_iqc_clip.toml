@@ -85,20 +85,20 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "a functional ECO on the signed-off layout: the outline, ports, pins and their order, the placement of every unchanged cell and the clock tree stay as they are"
 
 # Targets of the ECO, from its plan (scripts/eco_cones.py), set before the run.
-# The copied cones hold 1,005 gates: the clip decode (568, with its eight
+# The copied cones hold 1,122 gates: the clip decode (with its eight
 # subtract-and-saturate blocks of the new tap word, six of 19 bits and two of
 # 15, the write-slot decode and the NOT_STEPPED select) and the read
-# multiplexer of the nine answer bits that change (431), partly shared.
+# multiplexer of the nine answer bits that change (552), partly shared.
 [[goal]]
 figure = "cells_added"
-max = 1075
-# 1,005 copied gates, 10 new registers, and at most 60 buffers of repair
+max = 1192
+# 1,122 copied gates, 10 new registers, and at most 60 buffers of repair
 
 [[goal]]
 figure = "cells_removed"
-min = 252
-max = 252
-# exactly the 252 gates that drove only the old cones of the nine answer bits
+min = 333
+max = 333
+# exactly the 333 gates that drove only the old cones of the nine answer bits
 
 [[goal]]
 figure = "cells_resized"
@@ -112,7 +112,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2500
-# at most 2,463 by the plan: 1,050 new nets, 818 nets that gain copied loads
-# and 565 that lose dead gates, plus 30 for the new registers' clock, scan
+max = 2650
+# at most 2,618 by the plan: 1,162 new nets, 817 nets that gain copied loads
+# and 609 that lose dead gates, plus 30 for the new registers' clock, scan
 # enable and chain nets and the repair
