@@ -480,12 +480,17 @@ doc/layout_compact.png: $(COMPACT_RESULTS)/6_final.odb scripts/layout_picture.tc
 	$(PYTHON) scripts/layout_picture.py $(COMPACT_PICTURE_DIR)/shapes.txt $@ --width $(COMPACT_PICTURE_WIDTH) \
 	    --marked-label "spare cells"
 
+# Release 3.1's metal-only mapping on release 3.0's layout from the mended
+# register file. eco_stall/mapping.txt holds the mapping on the layout before
+# the mend, which the build no longer reads.
+STALL_MAPPING := eco_stall/mapping_mended.txt
+
 # Release 3.1's final layout, with the spares that its ECO uses marked
 STALL_PICTURE_DIR := $(BUILD)/picture-stall
 STALL_PICTURE_RESULTS := $(abspath $(FLOW_WORK))/results/asap7/$(TOP)/stall
-doc/layout_stall.png: $(STALL_PICTURE_RESULTS)/6_final.odb eco_stall/mapping.txt scripts/layout_picture.tcl scripts/layout_picture.py scripts/common.tcl
+doc/layout_stall.png: $(STALL_PICTURE_RESULTS)/6_final.odb $(STALL_MAPPING) scripts/layout_picture.tcl scripts/layout_picture.py scripts/common.tcl
 	@mkdir -p $(STALL_PICTURE_DIR)
-	awk '$$1 ~ /^spare_/ { print $$1 }' eco_stall/mapping.txt | sort -u > $(STALL_PICTURE_DIR)/marked.txt
+	awk '$$1 ~ /^spare_/ { print $$1 }' $(STALL_MAPPING) | sort -u > $(STALL_PICTURE_DIR)/marked.txt
 	PICTURE_ODB=$< PICTURE_SHAPES=$(STALL_PICTURE_DIR)/shapes.txt PICTURE_MARKED=$(STALL_PICTURE_DIR)/marked.txt \
 	    $(call pnr_script,scripts/layout_picture.tcl,$(STALL_PICTURE_DIR)/shapes.log)
 	grep '^picture: ' $(STALL_PICTURE_DIR)/shapes.log
@@ -581,7 +586,7 @@ test-check-spare-cells: $(CHECK_ODB) $(SPARE_BASE)
 # Both on release 3.1's layout with its ECO's mapping and release 3.0's
 # connections, in the derivative's mode
 SPARE_STALL_BASE := $(BUILD)/checks-stall/base_connections.txt
-SPARE_STALL_VARIABLES = GRADE=compact CHECK_DIR=$(BUILD)/checks-stall SPARE_MAPPING=eco_stall/mapping.txt \
+SPARE_STALL_VARIABLES = GRADE=compact CHECK_DIR=$(BUILD)/checks-stall SPARE_MAPPING=$(STALL_MAPPING) \
 	SPARE_BASE=$(SPARE_STALL_BASE) CHECK_ODB=$(abspath $(FLOW_WORK))/results/asap7/$(TOP)/stall/6_final.odb
 $(SPARE_STALL_BASE): $(COMPACT_RESULTS)/6_final.odb scripts/check_spare_cells.tcl scripts/common.tcl
 	@mkdir -p $(@D)
@@ -1046,7 +1051,6 @@ $(eval $(call patched_synthesis_rules,stall,STALL))
 ifeq ($(GRADE),compact)
 STALL_RESULTS := $(abspath $(FLOW_WORK))/results/asap7/$(TOP)/stall
 STALL_LOGS := $(abspath $(FLOW_WORK))/logs/asap7/$(TOP)/stall
-STALL_MAPPING := eco_stall/mapping.txt
 STALL_ECO_SCRIPT := eco_stall/eco.tcl
 STALL_ECO_ODB := $(STALL_RESULTS)/6_1_fill.odb
 STALL_FINAL_ODB := $(STALL_RESULTS)/6_final.odb

@@ -16,8 +16,8 @@ set_propagated_clock [all_clocks]
 # Endpoints that the ECO wires, and the pins of other cells that it moves.
 # Release 3.0's spares are tied and untimed, and show as a dash.
 set endpoints {
-  spare_g007_flop_0/D spare_g007_flop_0/SI spare_g007_flop_1/D spare_g007_flop_1/SI
-  u_regs.ring_rdata[11]$_SDFFE_PP0P_/D u_regs.ring_ack$_DFFE_PP_/SI
+  spare_g014_flop_0/D spare_g014_flop_0/SI spare_g014_flop_1/D spare_g014_flop_1/SI
+  u_regs.ring_rdata[11]$_DFFE_PP_/D u_regs.status_clear_clip$_DFF_P_/SI
 }
 
 set report [open [required_env REPORT] w]

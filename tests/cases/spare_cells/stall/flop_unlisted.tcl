@@ -6,4 +6,4 @@
 # expect: scan pins
 # expect: clock reach
 # The mapping loses the lines of the sticky bit's flop, which the ECO used.
-set mapping [lsearch -all -inline -not -index 0 $mapping spare_g007_flop_1]
+set mapping [lsearch -all -inline -not -index 0 $mapping spare_g014_flop_1]
