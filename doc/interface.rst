@@ -65,18 +65,18 @@ Timing at the ports
 Budgets on core_clk count from the mean clock arrival at the block's
 registers. Inputs are driven by a BUFx2_ASAP7_75t_L and outputs see 4 fF.
 
-===============================  ==============  ===================================
-ports                            clock           budget outside the block
-===============================  ==============  ===================================
-pt_in_valid, pt_in_data          core_clk        400 ps input delay
-pt_out_valid, pt_out_data        core_clk        400 ps output delay
-tap_valid, tap_addr, tap_data    core_clk        355 ps output delay
-tap_ready                        core_clk        534 ps input delay
-lb_valid, lb_data, lb_rst_n      lb_clk at pin   0.2 to 1.0 ns after the rising edge
-ring_in_*, ring_out_*            ring_clk        5 ns input and output delay
-scan_in, scan_out (shift)        scan_clk        5 ns input and output delay
-core_rst_n, ring_rst_n           none            asynchronous
-===============================  ==============  ===================================
+==================================  ==============  ===================================
+ports                               clock           budget outside the block
+==================================  ==============  ===================================
+pt_in_valid, pt_in_data             core_clk        400 ps input delay
+pt_out_valid, pt_out_data           core_clk        400 ps output delay
+tap_valid, tap_addr, tap_data       core_clk        355 ps output delay
+tap_ready                           core_clk        534 ps input delay
+lb_valid, lb_data                   lb_clk at pin   0.2 to 1.0 ns after the rising edge
+ring_in_*, ring_out_*               ring_clk        5 ns input and output delay
+scan_in, scan_out (shift)           scan_clk        5 ns input and output delay
+core_rst_n, lb_rst_n, ring_rst_n    none            asynchronous
+==================================  ==============  ===================================
 
 Pass-through
 ------------
@@ -135,11 +135,12 @@ beat    bits     field
 0       14:13    status: 00 from the master, set by the node that answers
 0       12:10    node, 1 for this block
 0       9:0      register address
-1       15:0     write data; in the answer, the read data or the written data
+1       15:0     write data; in the answer, the read data or the written data;
+                 the data beat of a read answered not ready is free
 ======  =======  =============================================================
 
-A packet for another node, or one whose status is not 00, leaves on
-ring_out two ring_clk cycles after it arrived, unchanged. A packet for this
+A packet for another node, or one whose status is not 00, is on ring_out
+exactly two ring_clk cycles after it was on ring_in, unchanged. A packet for this
 node with status 00 is taken, the access is made in the core domain through a
 four-phase handshake, and the packet then leaves with its status set:
 
@@ -151,11 +152,15 @@ status  name       meaning
 11      not ready  the core domain is in reset, nothing changed
 ======  =========  ===========================================================
 
-An access takes about ten ring_clk cycles. A packet that arrives while an
-access is in progress is dropped. A header without its data beat is dropped.
-During ring_rst_n no packet is taken or forwarded, and ring_out_valid is 0
-from the fourth ring_clk edge after ring_rst_n falls. A packet for any node
-that arrives while an access is in progress is dropped too.
+An access takes about ten ring_clk cycles. A packet for any node that
+arrives while an access is in progress is dropped. An access is in progress
+until its answer header is on ring_out. A header that is on ring_in in that
+same cycle is handled as usual, and one that came a cycle earlier is dropped.
+A header without its data beat is dropped if this node would take it. A lone
+header that is forwarded (for another node, or with status other than 00)
+leaves alone, two cycles later. During ring_rst_n no packet is taken or
+forwarded, and ring_out_valid is 0 from the fourth ring_clk edge after
+ring_rst_n falls.
 
 Registers
 ---------
@@ -171,7 +176,12 @@ Control and settings
 address  name         bits  reset    function
 =======  ===========  ====  =======  ============================================
 0x000    CTRL         0     0        RUN: start frames; cleared by hardware at the
-                                     end of a single frame and by a loopback reset
+                                     end of a single frame and by a loopback reset.
+                                     Cleared in either mode, it lets the running
+                                     frame finish and starts no further one.
+                                     Cleared while the block is armed and before
+                                     the first sample, it disarms the block, and
+                                     no frame runs
 0x000    CTRL         1     0        CONTINUOUS: frames back to back while RUN is 1
 0x000    CTRL         2     0        COMMIT: write 1 to request a frame set load;
                                      reads 1 until the load; writing 0 does nothing
@@ -204,7 +214,8 @@ Status
 address  name           bits  function
 =======  =============  ====  ===============================================
 0x040    STATUS         0     armed: the FIFO write side is open (from lb_clk)
-0x040    STATUS         1     running: a frame is taking samples
+0x040    STATUS         1     running: a frame is taking samples, from its
+                              first sample to its last
 0x040    STATUS         2     solving
 0x040    STATUS         3     streaming: a tap stream is in progress
 0x040    STATUS         4     clearing: the reset clear or its stream
@@ -224,6 +235,7 @@ address  name           bits  function
 0x042    SKIP_COUNT     15:0  skipped solves, saturating at 0xFFFF
 0x043    FRAME_COUNT    15:0  frames completed (solved or skipped), wrapping
 0x044    NOT_STEPPED0   15:0  elements 15..0 not stepped in the last solve
+                              that ran; a skipped solve keeps them
 0x045    NOT_STEPPED1   15:0  elements 31..16
 0x046    NOT_STEPPED2   15:0  elements 47..32
 0x047    NOT_STEPPED3   15:0  elements 63..48
@@ -272,14 +284,16 @@ address  name         bits  function
 0x058    TAP_DATA7    15:0  word bits 127:112 (bits 127:120 read 0)
 0x059    TAP_CMD      1:0   write 1: read the word into TAP_DATA; write 2:
                             write TAP_DATA to the word and stream it;
-                            reads 0
+                            writing 0 or 3 does nothing (done, or busy
+                            while STATUS.tap_busy is 1); reads 0
 =======  ===========  ====  ==================================================
 
 TAP_ADDR and TAP_DATA reset to 0. A TAP_CMD write while STATUS.tap_busy is 1 is answered busy and changes
 nothing. STATUS.tap_busy is 1 while RUN is 1, while a frame is armed or
-running, during a solve, a stream or the reset clear, and while a despread
-pass that was under way when a loopback reset aborted its frame completes
-(about 120 ns).
+running, from the last sample of a frame that will be solved until its
+stream ends, during a solve, a stream or the reset clear, and during every
+despread pass, including one that goes on for about 120 ns after a loopback
+reset has aborted its frame.
 
 Where requests meet
 -------------------
@@ -319,9 +333,25 @@ of the next frame                           is skipped with STATUS.skip and
                                             SKIP_COUNT + 1
 ring packet during an access                dropped
 ring access during core reset               answered not ready
+ring access that core_rst_n meets           order free: answered not ready,
+                                            or done if the core made the
+                                            access before the reset, a read
+                                            then with the value from before
+                                            the reset
 lb_rst_n during a frame                     frame aborted, RUN cleared, the
                                             previous update's solve and
                                             stream go on
+lb_rst_n at a frame's last beat             order free: the frame is solved
+                                            and counted if its last sample
+                                            reached the core before the
+                                            reset did (at the seventh or
+                                            eighth core_clk edge after the
+                                            lb_clk edge that carried it),
+                                            otherwise aborted, never half
+RUN written as a single frame ends          order free: a write that lands
+                                            before the hardware clears RUN,
+                                            or in the same cycle, is cleared
+                                            with the frame; read CTRL back
 core_rst_n during a stream                  stream dropped, tap_valid 0; the
                                             table is cleared and streamed
                                             after the reset
