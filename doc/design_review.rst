@@ -598,3 +598,77 @@ SRAM read slack at SS and the write-side hold at FF with the pins' arrival
 kept. It did not check release 3.0's and 3.1's slacks and clock tree at the
 new density, the tree builder with leaf gates, routed timing with the gates
 in place, the mutant draw on the new RTL, or CI's time per step.
+
+Answer register under a core reset
+----------------------------------
+
+After release 4.0 a read that meets a core reset was found answered done
+with 0x0000. The register file, the ring node, the crossings in the sign-off
+configurations and every reset that one clock domain applies to a value
+that another domain takes were reviewed against the interface
+specification's status codes and the specification's Resets table. Every
+release is built from release 1.0's register file, so every release had the
+fault, and every layout was built again with the mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The ring node takes the answer on the ring_clk edge at which its
+       synchronized acknowledge reads 1, two to three ring_clk periods after
+       the core raised it. A core reset inside that gap reset the answer
+       register to 0 and done while the ring node still saw the
+       acknowledge, so a read of BIN_SHIFT was answered done with 0x0000, a
+       value the register never held. The crossing's reason in the sign-off
+       configurations (the answer held until the request falls) was untrue
+       under a core reset.
+     - high
+     - The answer register has no reset. It changes only in DECODE, which
+       follows a request that the ring raised after taking the previous
+       answer, so it holds until the request falls in every case. Status 11
+       as the reset value was the other way. It leaves the answer's bits
+       changing on a core_clk edge while the ring node may sample them, so
+       it was not taken.
+     - ``test=resets``, group core reset across a read: reads of BIN_SHIFT
+       and STEP with core_rst_n swept across the acknowledge in 2.5 ns
+       steps, every done answer checked (16 mismatches on the old register
+       file, none on the new)
+   * - R2
+     - The other values that a reset of one domain clears while another
+       domain may still take them were checked: the ring node's held
+       address, data and direction, the FIFO's words, its Gray pointers, the
+       arm and armed levels and the overflow toggle.
+     - none
+     - No change. The ring node never resets its held access, and the FIFO
+       never resets its words. The pointers and the toggle are reset only
+       while the other side is flushed, which lasts for the whole reset
+       (at least 100 ns) and longer than the crossing.
+     - ``test=lbreset`` and ``test=resets``, and the sign-off's crossings
+       check
+   * - R3
+     - The new netlists moved the layouts, and the ECO stage's detailed
+       route of releases 1.0 and 2.0 ended with markers at an SRAM pin
+       edge. Release 2.0's short stopped extraction, and release 1.0's
+       spacing markers would have reached sign-off.
+     - medium
+     - The ECO stage follows its detailed route with the main route's cure,
+       the marked nets routed again alone (``flow/eco_markers.tcl``).
+     - the router's report of the second route, and the sign-off's routing
+       and drc checks of every release
+   * - R4
+     - Release 3.1's locked mapping names the nets of release 3.0's old
+       synthesis, so it cannot join spares on the new layout.
+     - medium
+     - A mapping of its own for the new layout
+       (``eco_stall/mapping_mended.txt``), each net found again from the
+       RTL's registers and checked by evaluating its cone. The locked
+       mapping stays, outside the build, for the layout before the mend.
+     - the sign-off's equiv, frozen and goals checks of release 3.1, and
+       ``make GRADE=compact check-spare-cells-stall``
+

@@ -1,12 +1,13 @@
 Release notes
 =============
 
-Ceibo-IQC has four signed-off releases. Release 1.0 is the block itself,
+Ceibo-IQC has six signed-off releases. Release 1.0 is the block itself,
 release 1.1 adds the clip status to it as a functional ECO, release 2.0 is a
-1.25 GHz speed grade of release 1.1 and release 3.0 is a compact derivative
-of release 1.1 with spare cells. Each release has its own sign-off
-configuration in ``signoff/``, and ``make signoff`` rebuilds all four from a
-clean checkout. The README's targets table holds the figures of each
+1.25 GHz speed grade of release 1.1, release 3.0 is a compact derivative of
+release 1.1 with spare cells, release 3.1 adds the stall status to release
+3.0 in metal alone, and release 4.0 is release 3.1's function at lower
+power. Each release has its own sign-off configuration in ``signoff/``, and
+``make signoff`` rebuilds all six from a clean checkout. The README's targets table holds the figures of each
 release with the run and commit behind them, and the run records in
 ``runs/`` hold the reports.
 
@@ -239,6 +240,38 @@ clock check now follows every clock gate and judges the sinks behind leaf
 gates, with four damaged layouts of its own (``make
 test-own-checks-lowpower``), and the probe runs on release 4.0's RTL and six
 damaged copies (``make test-lowpower-probe``).
+
+The register file's mend
+------------------------
+
+Every release is built from release 1.0's register file, and until
+35791a0 its answer register reset to 0 and done on a core reset while the
+ring node could still take it, so a read that met a core reset could be
+answered done with 0x0000 (design review finding R1). The answer register
+now has no reset, which is a change of ``rtl/iqc_regs.sv`` itself, so every
+release carries it through its own patches, and the bench's resets run
+checks every done answer of reads swept across a core reset. The interface
+is unchanged but for that case: such a read is now answered not ready, or
+done with the value from before the reset.
+
+Every layout was built again from the mended sources (run 036 for the
+trials, run 037 from a clean checkout). What that took:
+
+* the ECO stage follows its detailed route with the main route's re-route of
+  marked nets (``flow/eco_markers.tcl``), which releases 1.0 and 2.0 needed
+  at an SRAM pin edge;
+* release 1.1's plan, exception list and goals, regenerated from the new
+  release 1.0 before its ECO ran: at most 1,192 cells added, exactly 333
+  removed, at most 2,650 nets rerouted;
+* release 3.1's mapping on the new release 3.0 (``eco_stall/mapping_mended.txt``),
+  eight spares of groups g007 and g014 on 19 nets, as the specification's
+  section Metal-only ECO (release 3.1) describes;
+* the release hashes of every netlist and final DEF, recorded again.
+
+The locked ``eco_stall/mapping.txt`` is release 3.1's mapping on release
+3.0's layout before the mend. The build no longer reads it, and it runs at
+da4e11e, where ``make GRADE=compact stall-finish`` rebuilds run 026's
+layout.
 
 Clean rebuilds
 --------------
