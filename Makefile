@@ -1175,6 +1175,12 @@ $(eval $(call patched_synthesis_rules,lowpower,LOWPOWER))
 signoff-ci-lowpower: $(LOWPOWER_DESIGN)
 	signoff run $(LOWPOWER_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci-lowpower -j $(THREADS)
 
+# Core-cycle timing of the frame end, the solve reads and tap_busy in releases
+# 1.0 and 4.0, which the specification quotes (not run by CI or make signoff)
+.PHONY: timing-probe
+timing-probe:
+	tests/timing_probe/run.sh $(abspath $(BUILD)/timing_probe)
+
 # Release hashes
 # The lock leaves out the Makefile, the tool include, design.json and the
 # patched-copy script, which every release's build reads, so each release's
