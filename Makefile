@@ -34,8 +34,9 @@ GRADE_SOURCES := $(GRADE_DESIGN)
 FLOW_VARIANT := g1250
 FLOW_CONFIG := flow/config_1250.mk
 ORFS_VARIANT := FLOW_VARIANT=$(FLOW_VARIANT)
-# Synthesis at 800 ps starts 0.4 points above the 1.125 GHz grade's 52.7%,
-# and the floorplan check's ceiling follows by one point, as for release 1.1.
+# Synthesis at 800 ps starts about 0.4 points above the 1.125 GHz grade,
+# and the layout stays within the floorplan check's ceiling of 62%, as
+# release 1.1's does.
 CHECK_UTILIZATION_CEILING := 62
 XCHECK_PLUSARGS := +core_period_ns=0.8
 else ifeq ($(GRADE),compact)
@@ -663,8 +664,8 @@ done;
 endef
 
 CLIP_SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)-clip
-# The ECO adds 766 cells net, 0.4 points of utilization on release 1.0's 60.8%,
-# and the floorplan check's ceiling follows by one point.
+# The ECO adds 819 cells net, about 0.4 points of utilization on release
+# 1.0's 61.0%, within the floorplan check's ceiling of 62%.
 CLIP_OWN_CHECK_VARIABLES = CHECK_DIR=$(BUILD)/checks-clip CHECK_ODB=$(CLIP_FINAL_ODB) CHECK_SPEF=$(CLIP_FINAL_SPEF) \
 	CHECK_UTILIZATION_CEILING=62 CHECK_LISTED_CELLS=$(PICTURE_DIR)/marked.txt \
 	CHECK_DEF=$(CLIP_FINAL_DEF) CHECK_CHAINS=$(CLIP_RESULTS)/chains.txt SCAN_NETLIST=$(CLIP_FINAL_NETLIST) \

@@ -221,8 +221,8 @@ proc run_checks { } {
 
   # Utilization of cells and macros over the core. The outline was sized for
   # 53% at the first synthesis; the scan flops add about 3 points and the
-  # port and repair buffers about 2. A functional ECO adds its own cells on
-  # top, so it names its own ceiling.
+  # port, repair and hold buffers about 5 (release 1.0 ends at 61.0%). A
+  # functional ECO adds its own cells on top, so it names its own ceiling.
   set cell_area 0.0
   set macro_area 0.0
   set macros {}
@@ -240,7 +240,7 @@ proc run_checks { } {
   }
   set core_area [expr { ($core_urx - $core_llx) * ($core_ury - $core_lly) }]
   set utilization [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
-  set ceiling 61.0
+  set ceiling 62.0
   if { [info exists ::env(UTILIZATION_CEILING)] && $::env(UTILIZATION_CEILING) ne "" } {
     set ceiling $::env(UTILIZATION_CEILING)
   }
