@@ -1402,11 +1402,6 @@ HANDOFF_LIMITS := signoff/$(TOP)_lowpower.limits.toml
 HANDOFF_DIR := $(BUILD)/handoff-lowpower
 HANDOFF_DESIGN := $(TOP)_compact
 HANDOFF_SDC_CORNERS := SS TT FF
-# The SDCs are resolved in OpenROAD, the sign-off's own timer. The router's
-# timer puts every func-mode core_clk arrival 0.2 to 0.4 ps earlier, from the
-# slew it gives the clock mux output, and at SS took another register as
-# nearest the mean, whose budgets came out 1.49 ps off the sign-off's.
-HANDOFF_SDC_TIMER := openroad
 else
 $(error RELEASE must be 1.0, 1.1, 2.0, 3.0, 3.1 or 4.0, not $(RELEASE))
 endif
@@ -1446,11 +1441,9 @@ HANDOFF_CORNER_VIEWS := $(HANDOFF_LIBS) $(HANDOFF_SPEFS)
 HANDOFF_SCRIPTS := scripts/handoff_views.tcl scripts/common.tcl
 # The router's timer knows the SRAMs as macros only from copies of their views
 # with is_macro_cell set, without which its copy of the sign-off's procedures
-# counts their clock pins as sinks (scripts/handoff_macro_libs.py). The SDCs
-# per corner that the router resolves (releases 3.0 and 3.1) are resolved with
-# the copies, and the SDCs of releases 1.0 to 2.0 as they were delivered,
-# without them. OpenROAD, which resolves release 4.0's, knows the SRAMs as
-# macros from their LEF.
+# counts their clock pins as sinks (scripts/handoff_macro_libs.py). With
+# HANDOFF_SDC_TIMER=router the SDCs per corner (releases 3.0 to 4.0) are
+# resolved with the copies, and the SDCs of releases 1.0 to 2.0 without them.
 HANDOFF_KIT_MACROS := $(MACRO_LIBS)
 HANDOFF_MACRO_DIR := $(if $(HANDOFF_SDC_CORNERS),$(HANDOFF_WORK)/macros)
 HANDOFF_MACRO_LIBS := $(if $(HANDOFF_MACRO_DIR),$(patsubst $(KIT_LIB)/%,$(HANDOFF_MACRO_DIR)/%,$(HANDOFF_KIT_MACROS)))
@@ -1458,10 +1451,15 @@ HANDOFF_ENV = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK
 	HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_SIGNOFF_PROCS=$(HANDOFF_SIGNOFF_PROCS) FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) \
 	HANDOFF_MACRO_LIBS=$(HANDOFF_MACRO_DIR)
 
-# The SDC steps run in the router, or in OpenROAD (HANDOFF_SDC_TIMER=openroad)
-# on the DEF with the sign-off's copies of the SEQ libraries, as the sign-off
-# times the layout. OpenROAD knows the SRAMs as macros from their LEF.
-HANDOFF_SDC_TIMER ?= router
+# The SDC steps run in OpenROAD, the sign-off's own timer, on the DEF with the
+# sign-off's copies of the SEQ libraries, as the sign-off times the layout.
+# OpenROAD knows the SRAMs as macros from their LEF. The router's timer
+# (HANDOFF_SDC_TIMER=router) puts every func-mode core_clk arrival 0.2 to
+# 0.4 ps earlier, from the slew it gives the clock mux output, so it can take
+# another register as nearest the mean: 1.49 ps off the sign-off on release
+# 4.0 at SS, and 1.04 ps on release 1.0's layout from the mended register
+# file (run 039).
+HANDOFF_SDC_TIMER ?= openroad
 ifeq ($(HANDOFF_SDC_TIMER),openroad)
 HANDOFF_SDC_INPUTS = $(HANDOFF_DEF) $(HANDOFF_GATE_SEQ)
 handoff_sdc_session = HANDOFF_MACRO_LIBS= HANDOFF_GATE_LIBS=$(HANDOFF_WORK)/liberty HANDOFF_DEF=$(HANDOFF_DEF) \
