@@ -1406,11 +1406,13 @@ else
 $(error RELEASE must be 1.0, 1.1, 2.0, 3.0, 3.1 or 4.0, not $(RELEASE))
 endif
 HANDOFF_PENDING_PREFIX ?=
-# The name of the delivered SDCs, and the corners that get one each. Without
-# such corners one SDC of each mode serves every corner, resolved with all of
-# them loaded, as in releases 1.0 to 2.0.
+# The name of the delivered SDCs, and the corners that get one each. Every
+# release gets one SDC per mode and corner. One SDC of each mode for every
+# corner, resolved with all of them loaded (HANDOFF_SDC_CORNERS empty), took
+# a reference register 1.02 ps off the sign-off's at SS on release 1.0's
+# layout from the mended register file (run 039), over the check's 1 ps.
 HANDOFF_DESIGN ?= $(TOP)
-HANDOFF_SDC_CORNERS ?=
+HANDOFF_SDC_CORNERS ?= SS TT FF
 HANDOFF_RESULTS := $(abspath $(FLOW_WORK))/results/asap7/$(TOP)/$(HANDOFF_VARIANT)
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_ODB ?= $(HANDOFF_RESULTS)/6_final.odb
