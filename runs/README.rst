@@ -53,6 +53,10 @@ run    commit              stage reached        WNS (ps)  TNS (ps)  hold (ps)  o
 033    c1f5f9f, 607ea28    full sign-off, PASS  +42.4     0         +9.9       4         0      8,537     57,735
 034    45d668b             6 sign-offs, PASS    +42.4 g   0         +9.9 g     4 g       0      8,537 g   57,735 g
 035    45d668b, c4868c2    hand-off 4.0, PASS   n/a       n/a       n/a        n/a       n/a    n/a       n/a
+036    35791a0 to fec897b  6 layouts, parts     n/a       n/a       n/a        n/a       0      n/a       n/a
+037    fec897b             6 sign-offs, PASS    +48.1 h   0         +6.5 h     5 h       0      8,504 h   57,914 h
+038    e1507e5             timing probe, PASS   n/a       n/a       n/a        n/a       n/a    n/a       n/a
+039    fec897b, bdb521d    hand-offs            n/a       n/a       n/a        n/a       n/a    n/a       n/a
 =====  ==================  ===================  ========  ========  =========  ========  =====  ========  ======
 
 a. The global router's own estimate. The run stopped before extraction.
@@ -68,6 +72,9 @@ e. The compact derivative's figures; releases 1.0, 1.1 and 2.0 repeat runs 011, 
 f. Release 3.1's figures; releases 1.0 to 3.0 repeat runs 011, 014, 018 and 024.
 
 g. Release 4.0's figures; releases 1.0 to 3.1 repeat runs 011, 014, 018, 024 and 026.
+
+h. Release 4.0's figures; all six layouts are built from the mended register
+   file, and their figures are in the run's record.
 
 Runs 022 to 024 are the compact derivative (release 3.0): its first
 placement and global route with four tries at the last overflow
