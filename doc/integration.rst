@@ -16,6 +16,14 @@ the west edge, and the register ring and scan on the east edge. The ports and
 their behaviour are given in the interface specification. These notes cover
 what the chip needs to place, feed, clock and time the block.
 
+Every release's layout is built from the register file whose ring answer
+has no reset (run 037), with the outline, pins and pin order that each
+release had before, which the sign-off's frozen and pin order checks hold.
+The figures below come from hand-offs and layout runs before run 037, on the
+layouts before that, unless they name run 037 or 039. The views of a release
+must be written again from its new layout with ``make handoff``, and run 039
+wrote those of releases 1.0, 3.0 and 4.0.
+
 The hand-off
 ------------
 
@@ -57,17 +65,14 @@ ceibo_iqc_SS.lib, _TT, _FF       one Liberty cell per corner (``write_timing_mod
                                  without the 5% OCV derate (see the derates below)
 ceibo_iqc_SS.spef, _TT, _FF      the sign-off's own extraction of the final DEF, copied from
                                  its run (see below), for flat timing
-ceibo_iqc.func.sdc               releases 1.0 to 2.0: functional mode constraints in plain
-                                 SDC for all three corners, with the project's constraint
-                                 files written in place, and each port budget written out
-                                 with the clock and reference pin that the sign-off's
-                                 procedures give on this layout; nothing is sourced
-ceibo_iqc.shift.sdc              releases 1.0 to 2.0: scan shift constraints, written the
-                                 same way
-ceibo_iqc_compact.func.ss.sdc,   releases 3.0 and 3.1: functional mode constraints, one file per
-.func.tt.sdc, .func.ff.sdc       corner, each written as above with that corner alone
-ceibo_iqc_compact.shift.ss.sdc,  releases 3.0 and 3.1: scan shift constraints, one file per corner
-.shift.tt.sdc, .shift.ff.sdc
+ceibo_iqc.func.ss.sdc,           functional mode constraints in plain SDC, one file per
+.func.tt.sdc, .func.ff.sdc       corner, with the project's constraint files written in
+                                 place, and each port budget written out with the clock and
+                                 reference pin that the sign-off's procedures give on this
+                                 layout at that corner; nothing is sourced. Releases 3.0 to
+                                 4.0 name them ``ceibo_iqc_compact.*``
+ceibo_iqc.shift.ss.sdc,          scan shift constraints, one file per corner, written the
+.shift.tt.sdc, .shift.ff.sdc     same way
 pin_order.csv                    pin order along the north and south edges (see below)
 ceibo_iqc.chains.txt             the scan chain list of the layout flow, copied
 ===============================  ============================================================
@@ -75,9 +80,9 @@ ceibo_iqc.chains.txt             the scan chain list of the layout flow, copied
 The sign-off's SDCs take their port budgets from procedures of the sign-off
 command (``at_mean_arrival``), which measure the clock tree of the session's
 layout. The chip's timing tool does not have them, so the delivered SDCs
-hold what they set instead. A session of the router loads the final
-database with the delivered SPEF and libraries, and runs the sign-off's SDC
-command by command. A command that calls a procedure, reads a variable or
+hold what they set instead. A session of OpenROAD, the sign-off's own
+timer, loads the final DEF with the delivered SPEF and the sign-off's copies
+of the libraries, and runs the sign-off's SDC command by command. A command that calls a procedure, reads a variable or
 runs other Tcl is written as the SDC commands that it made, after a comment
 that quotes it. Every other command is written as it stands, with its
 comment. Each budget on core_clk, ring_clk and scan_clk thus reads, for
@@ -89,21 +94,22 @@ of each SDC names the registers, which change with every layout. The SDCs
 keep the sign-off's derates (see below).
 
 The sign-off times each corner in a session of its own, so its procedures
-take the register nearest that corner's mean. Release 3.0 is delivered the
+take the register nearest that corner's mean. Every release is delivered the
 same way: one SDC per mode and corner, each resolved in a session that loads
 only that corner, and its first line names the corner (``# ceibo_iqc func
 mode constraints (ps, fF) at corner SS, ...``). The chip times the block at
-SS with ``ceibo_iqc_compact.func.ss.sdc`` and ``ceibo_iqc_compact.shift.ss.sdc``,
-at TT with the ``.tt`` files and at FF with the ``.ff`` files. A chip run that
-loads several corners in one session must give each corner its own file,
-since the files budget the same ports from different registers. Releases 1.0
-to 2.0 keep one SDC per mode for all three corners, resolved with SS, TT and
-FF loaded together, so their reference pin is the register nearest the mean
-at every corner at once. On release 3.0 that register missed the sign-off's
-shift budgets at SS by 1.27 ps (run 024), which is why the release has an
-SDC per corner.
+SS with ``ceibo_iqc.func.ss.sdc`` and ``ceibo_iqc.shift.ss.sdc``
+(``ceibo_iqc_compact.*`` in releases 3.0 to 4.0), at TT with the ``.tt``
+files and at FF with the ``.ff`` files. A chip run that loads several corners
+in one session must give each corner its own file, since the files budget
+the same ports from different registers. One SDC per mode for all three
+corners, resolved with SS, TT and FF loaded together, takes the register
+nearest the mean at every corner at once, which missed the sign-off's
+budgets at SS by 1.27 ps on release 3.0 (run 024) and by 1.02 ps on release
+1.0's layout from the mended register file (run 039), against the check's
+1 ps.
 
-``make handoff`` checks every SDC. Two more router sessions, with the same
+``make handoff`` checks every SDC. Two more sessions of the same timer, with the same
 corners loaded, read the sign-off's SDC with its procedures and the
 delivered SDC alone, and ``write_sdc`` must give the same commands for both
 (3,829 in func on release 1.0, and 3,817 in func and 3,873 in shift at every
@@ -168,16 +174,16 @@ shift  0.00                         0.41 (pt_out_valid,       0.05 (lb_data[35],
                                     setup)
 =====  ===========================  ========================  ===========================
 
-Release 4.0's SDCs are resolved in OpenROAD, the sign-off's own timer, on
-the final DEF with the sign-off's copies of the SEQ libraries, and not in the
-router. The router's timer puts every core_clk arrival 0.2 to 0.4 ps earlier
-in func mode, from the slew it gives the clock multiplexer's output, and at
-SS it took as nearest the mean a register whose budgets came out 1.49 ps off
-the sign-off's. Resolved in OpenROAD, every budget counts from the
-sign-off's own register at every corner, and ``make handoff RELEASE=4.0``
-(in the build of run 033) gave 0.00 ps as the largest difference at any port
-in both modes and at all three corners. Releases 1.0 to 3.1 keep the
-router's resolution, so that their views stay as they were delivered.
+The SDCs are resolved in OpenROAD and not in the router. The router's timer
+puts every core_clk arrival 0.2 to 0.4 ps earlier in func mode, from the
+slew it gives the clock multiplexer's output, and on release 4.0 at SS it
+took as nearest the mean a register whose budgets came out 1.49 ps off the
+sign-off's. Resolved in OpenROAD, every budget counts from the sign-off's
+own register at every corner, and ``make handoff RELEASE=4.0`` (in the build
+of run 033) gave 0.00 ps as the largest difference at any port in both
+modes and at all three corners. The tables above for releases 3.0 and 3.1
+come from the router's resolution on their layouts before the register
+file's mend, and run 039 gives the figures of the views written anew.
 
 ``make test-handoff-sdc`` edits copies of a delivered SDC with the cases in
 ``tests/cases/handoff/``, and the comparison must fail on each: a budget line

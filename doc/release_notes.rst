@@ -17,9 +17,10 @@ Release 1.0
 Release 1.0 (sign-off name ``ceibo_iqc``) is commit 9b9765a (run 012). Its
 RTL freeze was declared at commit 5e35d4f (SOLVE_LANES is 1, 45,775
 synthesized cells for 50,000 planned, an outline of 160.272 x 114.480 um).
-Its RTL, testbench, model and bench cases are locked, and ``make`` still
-rebuilds its final DEF byte for byte. Its figures are run 011's (commit
-aedf383), and run 012 rebuilt the same DEF from a clean checkout.
+Its testbench, model and bench cases are locked, and so is its RTL but the
+register file, which is mended (see The register file's mend). Its layout
+before the mend had run 011's figures (commit aedf383), and run 012 rebuilt
+the same DEF from a clean checkout. Its layout now is run 037's.
 
 The release closed the specification, the reference model, the RTL and its
 testbench, constraints by mode, the flow to GDS with the planned trunk, scan
@@ -41,23 +42,23 @@ and places, clocks, stitches, repairs and routes them once, and
 ``signoff/ceibo_iqc_clip.toml`` signs the result off with the same limits, a
 frozen table and the ECO's own goals.
 
-Its figures are run 014's (commit 1bd5b9a), whose layout is release 1.1
-(``runs/013_clip_eco.rst``). The commits after 3ce93e5 change only the
-harness of the damaged-copy tests and the documents. Run 016 rebuilt both
-releases from a clean checkout of 3ce93e5 (below).
+Before the register file's mend its figures were run 014's (commit
+1bd5b9a, ``runs/013_clip_eco.rst``), and run 016 rebuilt both releases from
+a clean checkout of 3ce93e5 (below). Its layout now is run 037's, an ECO on
+release 1.0's mended layout with a plan of its own.
 
 The ECO against the goals that its plan set before the run
 (``signoff/ceibo_iqc_clip.toml``):
 
-==============  ========  ==========================================================
-figure          run 014   goal
-==============  ========  ==========================================================
-cells added     1,018     at most 1,075 (1,005 copied gates, 10 registers, 3 repair
-                          buffers)
-cells removed   252       exactly the 252 gates that the change leaves dead
-resized, moved  0, 0      0, 0
-nets rerouted   2,289     at most 2,500
-==============  ========  ==========================================================
+==============  ========  ========  ==========================================================
+figure          run 014   run 037   goal of run 037
+==============  ========  ========  ==========================================================
+cells added     1,018     1,152     at most 1,192 (1,122 copied gates, 10 registers, at
+                                    most 60 repair buffers)
+cells removed   252       333       exactly the 333 gates that the change leaves dead
+resized, moved  0, 0      0, 0      0, 0
+nets rerouted   2,289     2,612     at most 2,650
+==============  ========  ========  ==========================================================
 
 The ten new flops are clocked 271.6 to 315.5 ps after the port at SS.
 
@@ -164,18 +165,21 @@ of the RTL, model, cases and bench (``eco_stall/``) go on top of release
 1.1's in a copy of the sources under build/stall, whose resynthesized RTL is
 the sign-off's files.synth. The ECO stage (``eco_stall/eco.tcl``, ``make
 GRADE=compact stall-finish``) reads release 3.0's final database, connects
-eight spare cells of groups g006 and g007 and two pins of other cells as the
-committed mapping says (``eco_stall/mapping.txt``), stitches the two flops
-into chain 2 and routes only the 19 changed nets. No cell is added, removed,
+eight spare cells and two pins of other cells as the committed mapping says,
+stitches the two flops into a chain and routes only the 19 changed nets. On
+release 3.0's mended layout the mapping is ``eco_stall/mapping_mended.txt``
+(groups g007 and g014, chain 4); before the mend it was
+``eco_stall/mapping.txt`` (groups g006 and g007, chain 2). No cell is added, removed,
 moved or resized, and the fill stays. The specification's section Metal-only
 ECO (release 3.1) gives the gates, reused nets, distances, clock and scan
 connections, and the design review findings M1 to M4.
 
-What the ECO needed (runs 026 and 027):
+What the ECO needed (runs 026 and 027, and on the mended layout run 036):
 
-* the set term from net5012, the load enable's second inverter, with a spare
-  inverter for the polarity, since the first inverter's extra load cost
-  tap_ready's worst path 8.6 ps on the flow's timing;
+* the set term from a leaf of the load enable's tree after a buffer, with a
+  spare inverter for the polarity (net5012 before the mend, net9871 after
+  it), since a load nearer the port cost tap_ready's worst path setup or
+  left too little hold;
 * the spare check with the ECO's list of used spares, which checks their
   wiring against the mapping and judges ties, outputs, scan pins and clock
   reach on the unused ones, and holds every other pin to its net in release
@@ -193,7 +197,8 @@ rerouted. M1 is not kept, because every changed pin gets a new M1 to M2 via.
 Release 3.1 was signed off by run 028 at 19660e9 (SIGNOFF PASS, 29 passed,
 with its record row) and again at 5e15de5, and rebuilt with the other four
 from a clean checkout by run 030 at 33e47d3 (SIGNOFF PASS, 30 passed with
-the record check). Its hand-off (``make handoff RELEASE=3.1``, run 029)
+the record check). On release 3.0's mended layout it was signed off by run
+037 (SIGNOFF PASS, 29 passed, with its record rows). Its hand-off (``make handoff RELEASE=3.1``, run 029)
 passes every check; the integration notes, section Metal-only change, say
 what the neighbours see change: one STATUS bit and its clear, one more pin
 in tap_ready's cone, and two flops more in scan chain 2, with the pins, LEF,
@@ -255,7 +260,9 @@ is unchanged but for that case: such a read is now answered not ready, or
 done with the value from before the reset.
 
 Every layout was built again from the mended sources (run 036 for the
-trials, run 037 from a clean checkout). What that took:
+trials, run 037 from a clean checkout), and every release's figures are now
+run 037's (README, section Targets). The runs named in the sections above
+describe each release's layout before the mend. What that took:
 
 * the ECO stage follows its detailed route with the main route's re-route of
   marked nets (``flow/eco_markers.tcl``), which releases 1.0 and 2.0 needed
@@ -311,6 +318,12 @@ run    commit            result                                      time
                          30, 30 and 30 passed), every DEF matching   sign-offs in two
                          its hash (runs 011, 014, 018, 024, 026 and  streams, beside CI
                          033), every own check and damaged case      and a hand-off
+037    fec897b           all six layouts from the mended register    26 minutes to GDS,
+                         file, SIGNOFF PASS (28, 29, 29, 29, 29 and  2 h 27 min of
+                         29 passed) with the record rows written,    sign-offs beside CI
+                         every DEF matching its hash, every own      and the hand-offs;
+                         check but release 1.0's floorplan ceiling   stopped in its last
+                         (passed once restated)                      tests
 =====  ================  ==========================================  ==================
 
 In run 016 every own check passed on both layouts and both hand-offs were
