@@ -22,7 +22,8 @@ release had before, which the sign-off's frozen and pin order checks hold.
 The figures below come from hand-offs and layout runs before run 037, on the
 layouts before that, unless they name run 037 or 039. The views of a release
 must be written again from its new layout with ``make handoff``, and run 039
-wrote those of releases 1.0, 3.0 and 4.0.
+wrote those of all six (every SDC within 0.00 ps of the sign-off at every
+port, the Liberty views as its record gives).
 
 The hand-off
 ------------

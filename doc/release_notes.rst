@@ -491,23 +491,21 @@ the row is removed while the miss stands, or kept once the check passes.
 
 Listed misses:
 
-* The Liberty view check fails on tap_ready's setup arc (``handoff_models``),
-  which the grade's views give 9.2 ps pessimistic at SS (6.1 at TT, 4.1 at
-  FF, run 020) and the releases' 7.0 ps at SS (5.1 at TT, 4.7 at FF) against
-  OpenSTA's flat timing, against a tolerance of 2 ps. The difference is one
-  OA332x1 arc with conditions on its side inputs, which the router's timer,
-  the views' writer, times slower. OpenSTA's own model writer was tried and
-  is 15 to 34 ps optimistic on output hold arcs, so the router's views are
-  delivered (run 012, ``doc/integration.rst``). Release 3.0 passes it.
+* The Liberty view check fails on tap_ready's setup arc (``handoff_models``
+  and ``lowpower_handoff_models``), which the views of releases 1.0 to 2.0
+  give 8.9 ps pessimistic at SS (6.0 at TT, 4.6 at FF) and release 4.0's
+  8.7 ps at SS (6.8, 4.7) against OpenSTA's flat timing, against a tolerance of 2 ps
+  (run 039). Before the register file's mend the difference was one OA332x1
+  arc with conditions on its side inputs, which the router's timer, the
+  views' writer, times slower. OpenSTA's own model writer was tried and is
+  15 to 34 ps optimistic on output hold arcs, so the router's views are
+  delivered (runs 012 and 029, ``doc/integration.rst``). Releases 3.0 and
+  3.1 pass it.
 
-Release 3.0's delivered shift SDC was 1.27 ps off the sign-off's own at
-SS with one SDC for all corners (``compact_handoff_sdc``, run 024). It now
-delivers one SDC per mode and corner, written with the SRAM views marked as
-macros, within 0.62 ps in func and 0.88 ps in shift of the sign-off at each
-corner (``make handoff RELEASE=3.0`` at 0a99e27), so the row is closed. Shift
-at FF keeps 0.12 ps of the 1 ps tolerance, because the router's copy of the
-sign-off's procedure picks its reference register a fraction of a
-picosecond apart.
+Every release's SDCs are delivered one per mode and corner and resolved in
+OpenROAD, and match the sign-off within 0.00 ps at every port (run 039).
+One SDC per mode for all corners was 1.27 ps off the sign-off's at SS on
+release 3.0 (run 024) and 1.02 ps on release 1.0's new layout.
 
 Release 4.0:
 
