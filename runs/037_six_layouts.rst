@@ -42,9 +42,10 @@ On the same layout the check then passed::
   pass: utilization between 50% and 62% (61.0%)
   floorplan check: 75 passed, 0 failed
 
-The damaged cases of the own checks failed as expected (68 of them by the
-time this record was written), among them release 3.1's 18 spare-cell cases
-with the new mapping and release 4.0's four leaf gate cases.
+All 76 damaged cases that ran failed as expected, among them release 3.1's
+18 spare-cell cases with the new mapping, release 4.0's four leaf gate cases
+and its probe's six copies (its probe passed on the RTL), and the grade's
+alignment cases.
 
 Figures
 -------
@@ -69,10 +70,10 @@ draws 42.671 mW against its goal of 45.5 mW.
 Not finished
 ------------
 
-The streams' last steps, which only ``make signoff`` runs (release 4.0's
-probe on its RTL and six damaged copies, its gate-only copies, the grade's
-gating and alignment cases), were still running when the work had to land,
-and the run was stopped there, so ``check-def-hashes`` and
+Release 4.0's gate-only copies (``make test-gating-lowpower``), the last
+step of the second stream, were still compiling at 19:44, when the run was
+stopped so that the work could land, and so ``check-def-hashes`` and
 ``test-release-hashes`` did not run at its end. The DEF hashes were compared
-by hand above, and release 4.0's probe passed in both CI runs at 0353741 and
-b587050, on the same RTL and bench.
+by hand above, and the first stream had ended with every step done (it
+failed on release 1.0's floorplan ceiling alone). The gate-only copies did
+not run on this RTL.
