@@ -75,5 +75,6 @@ step of the second stream, were still compiling at 19:44, when the run was
 stopped so that the work could land, and so ``check-def-hashes`` and
 ``test-release-hashes`` did not run at its end. The DEF hashes were compared
 by hand above, and the first stream had ended with every step done (it
-failed on release 1.0's floorplan ceiling alone). The gate-only copies did
-not run on this RTL.
+failed on release 1.0's floorplan ceiling alone). The gate-only copies then
+ran on their own in the same build at 19:45 and passed in 1,536 s: the
+bench with the gating checker passed, and each copy failed as expected.
