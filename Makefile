@@ -1179,8 +1179,8 @@ signoff-ci-lowpower: $(LOWPOWER_DESIGN)
 # Core-cycle timing of the frame end, the solve reads and tap_busy in releases
 # 1.0 and 4.0, which the specification quotes (not run by CI or make signoff)
 .PHONY: timing-probe
-timing-probe:
-	tests/timing_probe/run.sh $(abspath $(BUILD)/timing_probe)
+timing-probe: $(LOWPOWER_DESIGN)
+	tests/timing_probe/run.sh $(abspath $(BUILD)/timing_probe) $(abspath $(LOWPOWER_DIR))
 
 # Release hashes
 # The lock leaves out the Makefile, the tool include, design.json and the
@@ -1381,7 +1381,6 @@ HANDOFF_SIGNOFF_NAME := $(TOP)_compact
 HANDOFF_LIMITS := signoff/$(TOP)_compact.limits.toml
 HANDOFF_DIR := $(BUILD)/handoff-compact
 HANDOFF_DESIGN := $(TOP)_compact
-HANDOFF_SDC_CORNERS := SS TT FF
 else ifeq ($(RELEASE),3.1)
 # Release 3.1 is release 3.0's layout with the metal-only ECO, and keeps its
 # design name, pins and LEF
@@ -1391,7 +1390,6 @@ HANDOFF_SIGNOFF_NAME := $(TOP)_compact-stall
 HANDOFF_LIMITS := signoff/$(TOP)_compact.limits.toml
 HANDOFF_DIR := $(BUILD)/handoff-stall
 HANDOFF_DESIGN := $(TOP)_compact
-HANDOFF_SDC_CORNERS := SS TT FF
 else ifeq ($(RELEASE),4.0)
 # Release 4.0 is a drop-in for releases 3.0 and 3.1, with their design name,
 # pins and LEF, and its own layout and sign-off
@@ -1401,7 +1399,6 @@ HANDOFF_SIGNOFF_NAME := $(TOP)_lowpower
 HANDOFF_LIMITS := signoff/$(TOP)_lowpower.limits.toml
 HANDOFF_DIR := $(BUILD)/handoff-lowpower
 HANDOFF_DESIGN := $(TOP)_compact
-HANDOFF_SDC_CORNERS := SS TT FF
 else
 $(error RELEASE must be 1.0, 1.1, 2.0, 3.0, 3.1 or 4.0, not $(RELEASE))
 endif
@@ -1444,8 +1441,8 @@ HANDOFF_SCRIPTS := scripts/handoff_views.tcl scripts/common.tcl
 # The router's timer knows the SRAMs as macros only from copies of their views
 # with is_macro_cell set, without which its copy of the sign-off's procedures
 # counts their clock pins as sinks (scripts/handoff_macro_libs.py). With
-# HANDOFF_SDC_TIMER=router the SDCs per corner (releases 3.0 to 4.0) are
-# resolved with the copies, and the SDCs of releases 1.0 to 2.0 without them.
+# HANDOFF_SDC_TIMER=router the SDCs per corner are resolved with the copies,
+# and SDCs for all corners (HANDOFF_SDC_CORNERS empty) without them.
 HANDOFF_KIT_MACROS := $(MACRO_LIBS)
 HANDOFF_MACRO_DIR := $(if $(HANDOFF_SDC_CORNERS),$(HANDOFF_WORK)/macros)
 HANDOFF_MACRO_LIBS := $(if $(HANDOFF_MACRO_DIR),$(patsubst $(KIT_LIB)/%,$(HANDOFF_MACRO_DIR)/%,$(HANDOFF_KIT_MACROS)))

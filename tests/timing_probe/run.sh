@@ -1,9 +1,11 @@
 #!/bin/sh
-# Core-cycle timing of the frame end, the solve reads and tap_busy in releases 1.0 and 4.0: run.sh [OUT]
+# Core-cycle timing of the frame end, the solve reads and tap_busy in releases 1.0 and 4.0: run.sh OUT LOWPOWER
+# LOWPOWER is release 4.0's patched copy of the sources (make lowpower-sources).
 set -e
 cd "$(dirname "$0")/../.."
-mkdir -p "${1:-build/timing_probe}"
-out=$(cd "${1:-build/timing_probe}" && pwd)
+[ $# -eq 2 ] && [ -d "$2/rtl" ] || { echo "usage: run.sh OUT LOWPOWER, with release 4.0's patched copy in LOWPOWER"; exit 1; }
+mkdir -p "$1"
+out=$(cd "$1" && pwd)
 probe=tests/timing_probe
 phases="0.3 0.4 0.5 0.6 0.7 0.8 0.9 1.0 1.1 1.15"
 
@@ -11,13 +13,11 @@ phases="0.3 0.4 0.5 0.6 0.7 0.8 0.9 1.0 1.1 1.15"
 for release in 1.0 4.0; do
     rm -rf "${out:?}/$release"
     mkdir -p "$out/$release/tests/cases" "$out/$release/$probe"
-    cp -r rtl tb model "$out/$release/"
-    cp -r tests/cases/workload tests/cases/settings tests/cases/single tests/cases/saturate "$out/$release/tests/cases/"
 done
-for patch in eco/cases.patch eco/model.patch eco/rtl.patch eco/tb.patch eco_stall/cases.patch eco_stall/model.patch \
-    eco_stall/rtl.patch eco_stall/tb.patch lowpower/rtl.patch lowpower/tb.patch; do
-    patch -d "$out/4.0" -p1 -s --no-backup-if-mismatch < $patch || { echo "$patch does not apply"; exit 1; }
-done
+cp -r rtl tb model "$out/1.0/"
+cp -r tests/cases/workload tests/cases/settings tests/cases/single tests/cases/saturate "$out/1.0/tests/cases/"
+cp -r "$2/rtl" "$2/tb" "$2/model" "$out/4.0/"
+cp -r "$2/tests/cases/." "$out/4.0/tests/cases/"
 for release in 1.0 4.0; do
     patch -d "$out/$release" -p1 -s --no-backup-if-mismatch < $probe/bench.patch \
         || { echo "$probe/bench.patch does not apply to release $release"; exit 1; }
