@@ -594,8 +594,8 @@ Releases 1.0 and 1.1:
   placed beside their loads with every cell of release 1.0 locked, and the
   flops of release 1.0 that now also drive them keep their size (run 014; a
   third try in run 015 with LVT on those flops came out worse).
-* The floorplan check's utilization ceiling is 62% for release 1.1 (61% for
-  release 1.0), because the ECO adds 0.4 points (61.2%).
+* The floorplan check's utilization ceiling is 62% for both releases; the
+  final layouts are at 61.0% (release 1.0) and 61.4% (release 1.1).
 * Four mutants of each release's draw survive (release 1.1: 2 and 4 of
   thirty, 94 and 99 of twenty in control logic). Each only opens a regional
   gate when the specification says it is closed, and no port shows it. The
