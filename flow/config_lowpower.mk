@@ -3,6 +3,10 @@
 
 include $(dir $(lastword $(MAKEFILE_LIST)))config_compact.mk
 
+# The tap port rows' enable multiplexers are split through buffered copies of
+# the enable too (flow/tap_ready_cone.tcl).
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_lowpower.tcl
+
 # Scan chains are stitched clock gate by clock gate, so that few scan links
 # join two clock trees and need hold buffers.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch_lowpower.tcl
