@@ -20,10 +20,11 @@ Every release's layout is built from the register file whose ring answer
 has no reset (run 037), with the outline, pins and pin order that each
 release had before, which the sign-off's frozen and pin order checks hold.
 The figures below come from hand-offs and layout runs before run 037, on the
-layouts before that, unless they name run 037 or 039. The views of a release
-must be written again from its new layout with ``make handoff``, and run 039
-wrote those of all six (every SDC within 0.00 ps of the sign-off at every
-port, the Liberty views as its record gives).
+layouts before that, unless they name run 037, 039 or 040. The views of a
+release must be written again from its new layout with ``make handoff``, and
+run 039 wrote those of all six (every SDC within 0.00 ps of the sign-off at
+every port, the Liberty views as its record gives), and run 040 those of
+release 4.0's layout with every tap port multiplexer split.
 
 The hand-off
 ------------
@@ -579,8 +580,9 @@ Low-power release
 -----------------
 
 Release 4.0, ``ceibo_iqc_lowpower``, is a drop-in for releases 3.0 and 3.1:
-release 3.1's function, registers and frame timing at 43.1 mW at the
-workload instead of 53.2 mW (TT, with the SRAMs' stated power, run 033).
+release 3.1's function, registers and frame timing at 43.6 mW at the
+workload instead of 53.1 mW (TT, with the SRAMs' stated power, runs 040 and
+037).
 Inside, each accumulator SRAM port has its own clock gate and the despread
 engine adds two chips per pass, which nothing at the ports shows. What the
 neighbours see:
@@ -591,16 +593,18 @@ neighbours see:
   carry the same clocks, budgets, case analysis, derates, loads and
   exceptions. They differ from release 3.1's only in the reference register
   that each budget counts from and in the layout named in their header.
-* The clock reaches the block's registers about 20 ps later than in release
-  3.1 (mean late arrival 325.6 ps at SS on the project's clock check, against
-  304.5 ps), with every target of the clocks section still met: the
-  pass-through flops at 279.2 to 328.4 ps at SS, the port registers within
-  5.6 ps of the mean, and the latest sink at 336.3 ps. Since every budget
-  counts from that mean, the ports' budgets hold as before.
-* The Liberty views' arcs move with the clock. With a budget of 0 ps at the
-  port, pt_out_data[0]'s setup slack at SS is 388.9 ps against release 3.1's
-  415.8 ps, and tap_ready's setup 936.4 ps against 919.4 ps. The views agree
-  with flat timing within 0.78 ps at SS, 0.40 ps at TT and 0.31 ps at FF.
+* The clock reaches the block's registers about 11 ps later than in release
+  3.1 (mean late arrival 318.4 ps at SS on the project's clock check, against
+  307.5 ps; run 040 against run 037), with every target of the clocks
+  section still met: the pass-through flops at 263.4 to 312.3 ps at SS, the
+  port registers within 15.2 ps of the mean, and the latest sink at
+  333.6 ps. Since every budget counts from that mean, the ports' budgets
+  hold as before.
+* The Liberty views' arcs move with the clock and the layout. With a budget
+  of 0 ps at the port, flat timing at SS gives pt_out_data[0]'s setup slack
+  404.4 ps against release 3.1's 411.3 ps, and tap_ready's setup 914.5 ps
+  against 922.3 ps (runs 040 and 039). The views agree with flat timing
+  within 1.09 ps at SS, 0.62 ps at TT and 0.35 ps at FF (run 040).
 * The scan chains keep their ports and count, but their order and lengths
   change: the 14 core_clk chains hold 645 or 646 flops each (release 3.1:
   611 to 613), with the 468 flops of the held result, and lb_clk's and

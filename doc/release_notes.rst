@@ -209,7 +209,8 @@ Release 4.0, the low-power release
 
 Release 4.0 (``ceibo_iqc_lowpower``) is release 3.1's function implemented
 anew in release 3.0's outline, pins and floorplan, with the power at the
-workload cut from 53.238 mW to 43.103 mW against a goal of 45.5 mW. Its
+workload cut from release 3.1's 53.083 mW (run 037) to 43.558 mW (run 040)
+against a goal of 45.5 mW. Its
 RTL patch (``lowpower/rtl.patch``) goes on top of release 3.1's patches in a
 copy of the sources under build/lowpower. It gives each accumulator SRAM
 port a clock gate enabled by the port's registered enable, and adds two
@@ -221,9 +222,15 @@ section Low-power release (release 4.0) gives the census, the design and the
 table against release 3.1, and the design review findings P1 to P9.
 
 Its layout (``make GRADE=lowpower``, ``flow/config_lowpower.mk``) takes
-release 3.0's floorplan, strips, spare groups, pin step and grid, with three
+release 3.0's floorplan, strips, spare groups, pin step and grid, with four
 hooks of its own:
 
+* after the floorplan, ahead of release 3.0's hook, each tap port row's
+  OA332 enable multiplexer whose OR groups take copies of the enable through
+  the floorplan repair's buffers or inverter pairs is moved onto one enable
+  net, so that release 3.0's hook splits all 135 into an OR2 and an OA221
+  (it kept 40), and copies left without a load are removed
+  (``flow/floorplan_lowpower.tcl``, a23694e, run 040);
 * after the tree builder, the eleven leaf gates move up to the despread
   gate: the port gates beside their SRAMs through a feed buffer, at drives
   that put the SRAM clock pins ahead of the region's mean as in release 3.1,
@@ -240,7 +247,15 @@ outline. Release 4.0 was signed off by run 033 (SIGNOFF PASS, 29 passed, with
 its record row), with every own check passing on its layout, and rebuilt
 with the other five from a clean checkout by run 034 (SIGNOFF PASS, 30
 passed with the record check). Its hand-off (``make handoff RELEASE=4.0``,
-run 035) passes every check. The project's
+run 035) passed every check. Run 037 rebuilt it on the mended register
+file, and run 039's hand-off of that layout gave tap_ready's setup arc in
+the Liberty views 8.7 ps pessimistic at SS, behind one of the 40 tap port
+multiplexers that release 3.0's hook had kept. With them split too
+(a23694e), run 040 rebuilt it from a clean checkout with release 3.0
+(``make GRADE=lowpower signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS, 29
+passed, its record rows written anew, every step of the target passing), and
+its hand-off of that layout passes every check, the Liberty views among
+them. The project's
 clock check now follows every clock gate and judges the sinks behind leaf
 gates, with four damaged layouts of its own (``make
 test-own-checks-lowpower``), and the probe runs on release 4.0's RTL and six
@@ -491,16 +506,21 @@ the row is removed while the miss stands, or kept once the check passes.
 
 Listed misses:
 
-* The Liberty view check fails on tap_ready's setup arc (``handoff_models``
-  and ``lowpower_handoff_models``), which the views of releases 1.0 to 2.0
-  give 8.9 ps pessimistic at SS (6.0 at TT, 4.6 at FF) and release 4.0's
-  8.7 ps at SS (6.8, 4.7) against OpenSTA's flat timing, against a tolerance of 2 ps
-  (run 039). Before the register file's mend the difference was one OA332x1
-  arc with conditions on its side inputs, which the router's timer, the
-  views' writer, times slower. OpenSTA's own model writer was tried and is
-  15 to 34 ps optimistic on output hold arcs, so the router's views are
-  delivered (runs 012 and 029, ``doc/integration.rst``). Releases 3.0 and
-  3.1 pass it.
+* The Liberty view check fails on tap_ready's setup arc (``handoff_models``),
+  which the views of releases 1.0 to 2.0 give 8.9 ps pessimistic at SS
+  (6.0 at TT, 4.6 at FF) against OpenSTA's flat timing, against a tolerance
+  of 2 ps (run 039). The difference lies in the tap port rows' OA332x1 enable
+  multiplexers, whose A1 arc, with conditions on its side inputs, the
+  router's timer, the views' writer, times about 10 ps slower than OpenSTA
+  (runs 012 and 016 on releases 1.0 and 1.1; traced again on release 4.0's layout of run 037:
+  74.4 against 63.6 ps on the worst path at SS). Releases 3.0, 3.1 and 4.0
+  split every one of those multiplexers after the floorplan into an OR2 and
+  an OA221 and pass (release 4.0 since a23694e, run 040). Releases 1.0 to
+  2.0 take their floorplan hook from the specification's flow configuration
+  (``flow/config.mk``, ``flow/config_1250.mk``), which the sign-off's lock
+  check holds as it is, so the split is not theirs. OpenSTA's own model
+  writer was tried and is 15 to 34 ps optimistic on output hold arcs, so the
+  router's views are delivered (runs 012 and 029, ``doc/integration.rst``).
 
 Every release's SDCs are delivered one per mode and corner and resolved in
 OpenROAD, and match the sign-off within 0.00 ps at every port (run 039).
@@ -509,19 +529,21 @@ release 3.0 (run 024) and 1.02 ps on release 1.0's new layout.
 
 Release 4.0:
 
-* Its hold buffers are 3,625 against release 3.1's 4,643, but they draw
-  0.885 mW against 0.730 mW. The pass-through stage 1 row carries 1,706 of
-  them, mostly BUFx4 and BUFx2 (748 uW), where release 3.1's 1,510 were
-  mostly HB2xp67 (386 uW), because the whole tree is about 20 ps later and
-  the stage-1 flops' late arrival grows against the pt_in_* reference. A
-  stage-1 branch of its own was estimated to remove about 1,000 of them and
-  was not built (run 033).
-* Its tree is about 20 ps later than release 3.1's (latest sink 336.3 ps at
-  SS, 13.7 ps under the 350 ps limit, skew 69.3 ps), because the despread
+* Its hold buffers are 4,084 and draw 1.269 mW (run 040, ``make
+  power-census RELEASE=4.0``). The pass-through stage 1 row carries 2,197
+  of them, BUFx4 and BUFx2 (1.136 mW), since the stage-1 flops' late
+  arrival grows against the pt_in_* reference with the later tree. A
+  stage-1 branch of its own would make 1,401 of them removable by the
+  census's estimate, and was not built. In run 033's layout they were
+  3,625 (1,706 on stage 1), against release 3.1's 4,643 (1,510).
+* Its tree is about 11 ps later than release 3.1's (mean late arrival
+  318.4 ps at SS against 307.5 ps, latest sink 333.6 ps, 16.4 ps under the
+  350 ps limit, skew 65.4 ps; runs 040 and 037), because the despread
   region carries the leaf gates' feed and the held gate's stub on its gate's
   output and the balance brings the other regions to it.
-* tap_ready's worst path keeps 42.4 ps at SS, 10 ps less than release 3.1's,
-  and is release 4.0's worst setup path.
+* tap_ready's worst path, to the read pointer, keeps 30.5 ps at SS and is
+  release 4.0's worst setup path (run 040). It passes two of the flow's hold
+  buffers (69 ps at SS); in run 037's layout it kept 57.3 ps.
 * Its despread gate is open in 32.8% of the workload's cycles, not the 24.6%
   estimated, since the chip-end window after every even chip still opens it
   for about 50 cycles for the held load.

@@ -57,6 +57,7 @@ run    commit              stage reached        WNS (ps)  TNS (ps)  hold (ps)  o
 037    fec897b             6 sign-offs, PASS    +48.1 h   0         +6.5 h     5 h       0      8,504 h   57,914 h
 038    e1507e5             timing probe, PASS   n/a       n/a       n/a        n/a       n/a    n/a       n/a
 039    fec897b, bdb521d    hand-offs            n/a       n/a       n/a        n/a       n/a    n/a       n/a
+040    a23694e, 12b52a1    4.0 sign-off, PASS   +30.5 i   0         +10.0 i    10 i      0      8,591 i   58,536 i
 =====  ==================  ===================  ========  ========  =========  ========  =====  ========  ======
 
 a. The global router's own estimate. The run stopped before extraction.
@@ -75,6 +76,9 @@ g. Release 4.0's figures; releases 1.0 to 3.1 repeat runs 011, 014, 018, 024 and
 
 h. Release 4.0's figures; all six layouts are built from the mended register
    file, and their figures are in the run's record.
+
+i. Release 4.0's figures, with every tap port multiplexer split; release
+   3.0 was rebuilt to its hash, and releases 1.0 to 3.1 repeat run 037.
 
 Runs 022 to 024 are the compact derivative (release 3.0): its first
 placement and global route with four tries at the last overflow
@@ -183,3 +187,17 @@ committed hash, that of runs 011, 014, 018, 024, 026 and 033.
 Run 035 wrote release 4.0's hand-off from run 033's sign-off run
 (``035_lowpower_handoff.rst``), after its SDCs moved to the sign-off's own
 timer, with every check passing and release 3.1's hand-off unchanged.
+
+Runs 036 to 039 are the layouts from the mended register file: trials of
+each release's rebuild (``036_mended_layouts.rst``), the clean rebuild and
+sign-off of all six at fec897b (``037_six_layouts.rst``), the timing probe
+(``038_timing_probe.rst``) and the hand-offs of all six
+(``039_handoffs.rst``).
+
+Run 040 traced release 4.0's pessimistic tap_ready arc in its Liberty
+views to the tap port multiplexers that release 3.0's floorplan step kept,
+split all of them with a step of release 4.0's own, and rebuilt, signed off
+and handed off release 4.0 from a clean checkout of a23694e, with release
+3.0 rebuilt to its hash (``040_lowpower_split.rst``). The global router
+ended with 10 overflowing gcell edges on M6, which detailed routing
+cleared.

@@ -70,16 +70,16 @@ ceibo_iqc_compact-stall,synth_cells,46554
 ceibo_iqc_compact-stall,timed_endpoints,38882
 ceibo_iqc_compact-stall,wire_length_um,315160
 ceibo_iqc_lowpower,bench_frame_cycles,18429
-ceibo_iqc_lowpower,cell_area_um2,8504.03
+ceibo_iqc_lowpower,cell_area_um2,8590.65
 ceibo_iqc_lowpower,core_area_um2,15774.4
 ceibo_iqc_lowpower,die_area_um2,16329.6
 ceibo_iqc_lowpower,excepted_endpoints,242
 ceibo_iqc_lowpower,exceptions,17
-ceibo_iqc_lowpower,hold_slack_ns,0.006472
+ceibo_iqc_lowpower,hold_slack_ns,0.009983
 ceibo_iqc_lowpower,max_delays_ns,0.889
 ceibo_iqc_lowpower,period_ns,0.889
-ceibo_iqc_lowpower,power_mw,42.6707
-ceibo_iqc_lowpower,setup_slack_ns,0.04807
+ceibo_iqc_lowpower,power_mw,43.5582
+ceibo_iqc_lowpower,setup_slack_ns,0.030524
 ceibo_iqc_lowpower,synth_cells,48940
 ceibo_iqc_lowpower,timed_endpoints,40804
-ceibo_iqc_lowpower,wire_length_um,328391
+ceibo_iqc_lowpower,wire_length_um,324209
