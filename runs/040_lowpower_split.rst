@@ -128,3 +128,19 @@ way. In run 037 the worst was ``u_ingress.upper_half`` to
 ``u_ingress.sample_q[1]`` (48.1 ps), and tap_ready kept 57.3 ps, with
 68 ps of hold buffers on its falling path at a budget of 0 ps. Power rises
 by 0.887 mW and stays 1.942 mW under the goal of 45.5 mW.
+
+``scripts/loop_slacks.tcl``, which has no make target, was run by hand in
+the router's timer on release 4.0's final database with the sign-off's SS
+extraction and the delivered ``ceibo_iqc_compact.func.ss.sdc``, and on
+release 3.1's of run 037 the same way (setup slack at SS, ps):
+
+==========================================  ============  ============
+path                                        3.1, run 037  4.0, run 040
+==========================================  ============  ============
+tap_ready to its registers                  51.3          30.9
+despread loop, accumulator to write data    164.1         143.5
+SRAM read data to the accumulators          506.7         530.6
+==========================================  ============  ============
+
+Its tap_ready figure reads 0.4 ps above the sign-off's, as the
+specification notes for the stall path script.
