@@ -449,8 +449,9 @@ af4e27c     1,042 s (17.4 minutes)  26 of 26     beside the derivative's sign-of
                                                  end of make signoff
 7866937     802 s (13.4 minutes)    33 of 33     nothing else running
 997eed8     about 1,520 s           33 of 33     release 4.0 with every tap port
-                                                 multiplexer split; beside
-                                                 run 040's checks
+                                                 multiplexer split; beside a
+                                                 power census and two timing
+                                                 sessions
 ==========  ======================  ===========  ================================
 
 With those three moved, CI passed at f9bd11b in 1,299 s, of which the
