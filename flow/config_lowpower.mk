@@ -3,8 +3,10 @@
 
 include $(dir $(lastword $(MAKEFILE_LIST)))config_compact.mk
 
-# The tap port rows' enable multiplexers are split through buffered copies of
-# the enable too (flow/tap_ready_cone.tcl).
+# After the floorplan, release 3.0's hook runs between two steps of release
+# 4.0's own, so that it splits the tap port rows' enable multiplexers also
+# where the floorplan repair fed an OR group a copy of the enable through
+# buffers or inverter pairs (flow/floorplan_lowpower.tcl).
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_lowpower.tcl
 
 # Scan chains are stitched clock gate by clock gate, so that few scan links
